@@ -1,0 +1,419 @@
+Spittal-OSC specification
+=========================
+
+Spittal-OSC is the OLED stress and uniformity compensation slice of an 8K
+120 Hz WOLED TV timing controller. The chip carries four identical slices and
+each one owns 1,920 of the panel's 7,680 columns. A slice takes one pixel of
+four 12-bit subpixels per cycle of the 1.0625 GHz core clock and returns it
+exactly 12 cycles later, corrected for the stress that each subpixel has
+accumulated (the aging gain) and for the panel's fixed non-uniformity (the
+gain and offset planes). The stress history of every subpixel is kept
+compressed in external memory and passes through the slice once per frame.
+On update frames the slice adds each subpixel's new stress and writes the
+history back.
+
+The block is hardened as one flat level, ``spittal_osc``, in ASAP7 with nine
+SRAM macros. Ports, registers and the error outcomes are in
+``doc/interface.rst``. This note fixes the arithmetic, the stress codec and the
+physical plan.
+
+Geometry and rates
+------------------
+
+=============================  =========================================
+Item                           Value
+=============================  =========================================
+Core clock                     1.0625 GHz, period 941.176 ps
+Fabric clock                   250 MHz, asynchronous to the core clock
+Pixels per line                1,920, one per cycle while valid
+Line period                    about 2,010 cycles at 120 Hz, 4,020 at 60 Hz
+Lines per frame                ``FRAME_LINES`` register, 4,320 at reset
+Subpixels in the 48-bit word   R [11:0], G [23:12], B [35:24], W [47:36]
+Zones                          240 x 240 pixels, 8 across, 18 down
+Plane nodes                    every 16 pixels, 121 per node row
+Codec segments                 64 pixels, 30 per line
+=============================  =========================================
+
+Color index ``c`` is 0 for R, 1 for G, 2 for B and 3 for W throughout. Column
+``x`` counts valid pixels from the pixel that carries ``pix_in_sol`` (x = 0)
+and line ``y`` counts lines from the pixel that carries ``pix_in_sof``
+(y = 0). A frame start is also a line start.
+
+Pixel pipeline
+--------------
+
+The pipeline is a fixed delay line of 12 registers. Valid and the two flags
+shift every cycle. Each data register loads only when the valid bit entering
+it is high, so a pixel always leaves 12 cycles after it entered, whatever the
+gaps in ``pix_in_valid``, and the data registers hold while no pixel passes.
+The holding registers are also the operand isolation of the multipliers.
+
+=====  ==========================================================
+Stage  Work
+=====  ==========================================================
+0      input register at the west edge, column and line counters
+1      stress FIFO pop, aging address register beside the macros
+2      aging table read, read data registered at the macro
+3      slope x fraction plus value, rounded to the Q1.15 aging gain
+4, 5   aging gain x plane gain (16 x 18 bits)
+6 - 8  pixel x that product (12 x 34 bits), plus offset, rounding, clamp
+9, 10  transit east
+11     output register at the east edge
+=====  ==========================================================
+
+A pixel sampled at ``pix_in_*`` on rising edge ``n`` appears on ``pix_out_*``
+after rising edge ``n + 12`` and is sampled by the next block at edge
+``n + 13``. The latency figure of the testbench counts 12.
+
+When ``CTRL.comp_en`` is 0 the data passes through the same 12 stages
+unchanged.
+
+Aging gain
+----------
+
+Each color has a table of 256 entries in its own 256x32 macro. Entry ``i``
+holds ``value[i]`` in bits [15:0] (unsigned Q1.15) and ``slope[i]`` in bits
+[31:16] (signed, in Q1.15 units per 256 steps of stress). For a subpixel with
+stress ``s`` (16 bits), ``i = s[15:8]`` and ``f = s[7:0]``::
+
+    gain = clamp(value[i] + ((slope[i] * f + 128) >>> 8), 0, 65535)
+
+``>>>`` is an arithmetic shift (floor). The gain is unsigned Q1.15. With
+``CTRL.dec_en`` at 0, or after a stress FIFO underflow, ``s`` is 0.
+
+Uniformity planes
+-----------------
+
+A node holds, per color, a gain ``g`` (unsigned Q1.9, 10 bits) and an offset
+``o`` (signed, 6 bits, in pixel codes). Node ``(n, r)`` sits at column
+``16 n`` and line ``16 r``. A node row has 121 nodes (n = 0 to 120). For pixel
+``(x, y)`` let ``n = x >> 4``, ``fx = x & 15``, ``r = y >> 4`` and
+``fy = y & 15``, and let A, B, C and D be nodes ``(n, r)``, ``(n+1, r)``,
+``(n, r+1)`` and ``(n+1, r+1)``. Then::
+
+    G = ((16-fx)*A.g + fx*B.g) * (16-fy) + ((16-fx)*C.g + fx*D.g) * fy
+    O = ((16-fx)*A.o + fx*B.o) * (16-fy) + ((16-fx)*C.o + fx*D.o) * fy
+
+``G`` is exact, unsigned Q1.17 in 18 bits. ``O`` is exact, signed, in units of
+1/256 of a pixel code, in 14 bits. When ``CTRL.plane_en`` is 0, ``G`` is
+131072 (1.0) and ``O`` is 0.
+
+The frame needs ``R = ((FRAME_LINES - 1) >> 4) + 2`` node rows, 271 at 4,320
+lines. Three 128x64 macros each hold one node row. Rows are loaded in order
+from ``node_rd_*`` into whichever macro is free, one 64-bit node per word,
+121 words per row, row 0 again after row ``R - 1``. Rows ``r`` and ``r + 1``
+serve lines ``16 r`` to ``16 r + 15``. The macro of row ``r`` is free once the
+last pixel of line ``16 r + 15`` (or the last line of the frame) has passed
+stage 4, and the macro of row ``R - 1`` is free at the end of the frame. Rows
+``r`` and ``r + 1`` must be complete when the first pixel of line ``16 r``
+enters. Otherwise ``STATUS.node_late`` is set and the pixel uses whatever the
+macros hold.
+
+Apply
+-----
+
+For subpixel value ``p`` (12 bits), aging gain ``a`` (Q1.15), plane gain
+``G`` (Q1.17) and plane offset ``O`` (1/256 code)::
+
+    t   = p * a * G + (O << 24)                 (Q.32, signed)
+    out = clamp((t + 2**31) >>> 32, 0, 4095)
+
+The sum is kept at full precision and rounded half up once. ``a * G`` is
+formed first (stages 4 and 5, 34 bits), then ``p`` times that product
+(stages 6 to 8).
+
+Zone statistics
+---------------
+
+Each valid input pixel adds its channel-weighted luminance to the sum of its
+zone ``(x / 240, y / 240)``. The weights ``wR``, ``wG``, ``wB`` and ``wW`` are
+8-bit registers (``LUMA_WEIGHTS``), set to the ratio of the channels' heating
+as Image Retention Compensation Based on Thermal Diffusion, section 3.1, does
+for grayscale conversion::
+
+    l = (wR*R + wG*G + wB*B + wW*W) >> 8        (14 bits)
+
+The slice keeps the eight sums of the current zone row in 32-bit registers.
+A zone row ends after the last pixel of line ``y`` where ``y % 240 == 239``
+or ``y == FRAME_LINES - 1``. The eight sums then move to the zone sum file on
+the fabric clock, the zone row index is recorded with them, and the sums
+restart from 0. Firmware divides by the pixel count of the zone to get the
+mean, runs its thermal model and writes back one 8-bit weight per zone.
+
+Stress update
+-------------
+
+On an update frame every subpixel gets an increment. Color ``c`` has an
+increment table of ``INC_DEPTH`` entries (a top parameter, 8, 16 or 32; 16
+as built), each a 10-bit unsigned ``v[j]`` and an 11-bit signed ``d[j]``.
+With ``b = log2(INC_DEPTH)``, the subpixel's input level ``p`` (12 bits)
+gives ``j = p >> (12 - b)`` and ``f = p & ((1 << (12 - b)) - 1)``::
+
+    base = clamp(v[j] + ((d[j] * f) >>> (12 - b)), 0, 1023)
+    inc  = (base * w) >> 8
+    new  = min(s + inc, 65535)
+
+``w`` is the 8-bit weight of the pixel's zone and ``s`` its old stress. The
+table replaces the power law of Image Retention Compensation Based on Thermal
+Diffusion, section 3.1. The input level is used because it is known at stage
+1, next to the stress FIFO.
+
+Frames and updates
+------------------
+
+A frame is an update frame when ``CTRL.upd_all`` is 1 at its first pixel, or
+when ``CTRL.upd_once`` is 1 then. ``upd_once`` clears at that pixel. The
+decoder runs every frame. The encoder runs on update frames only.
+
+Stress codec
+------------
+
+Format
+~~~~~~
+
+A line of stress is coded as eight substreams, one per color ``c`` and pixel
+parity ``p``. Substream ``q = 4 p + c`` carries the samples
+``S[n] = stress(x = 2 n + p, c)`` for ``n = 0`` to 959, in order.
+
+Prediction and mapping. ``P[0] = 0`` and ``P[n] = S[n-1]``. The residual
+``e = (S[n] - P[n]) mod 2**16`` is read as a signed 16-bit number and mapped
+to ``u = (e << 1) ^ (e >> 15)`` (16 bits, zig-zag). The decoder inverts it
+with ``e = (u >> 1) ^ -(u & 1)`` and ``S[n] = (P[n] + e) mod 2**16``.
+
+Rice code. With parameter ``k`` (0 to 15), ``m = u >> k``. If ``m < 16`` the
+code is ``m`` ones, a zero, then the low ``k`` bits of ``u``, ``m + 1 + k``
+bits in all. If ``m >= 16`` the code is the escape: sixteen ones and then the
+16 bits of the sample ``S[n]`` itself, 32 bits. A decoder that counts sixteen
+ones takes the escape.
+
+Parameter rule. ``k`` is 0 at the first sample of every line. After each
+sample, with ``m`` counted as 16 for an escape::
+
+    m == 0            k = max(k - 1, 0)
+    m == 1            k unchanged
+    2 <= m <= 15      k = min(k + 1, 15)
+    m >= 16           k = min(k + 2, 15)
+
+Chunks. Samples ``32 j`` to ``32 j + 31`` of a substream form chunk ``j``
+(pixels ``64 j`` to ``64 j + 63``, one codec segment), 30 chunks a line. A
+chunk starts with one flag bit. The flag is 0 and the 32 codes follow when
+their total length is below 512 bits. Otherwise the flag is 1 and the 32
+samples follow raw, 16 bits each. Within a raw chunk ``k`` does not change:
+after a raw chunk, ``k`` is what it was at the chunk's start. The predictor
+runs through raw chunks as through coded ones.
+
+Bit order. Every field is written least significant bit first. The ones of a
+prefix come first, then the zero, then the ``k`` bits of ``u`` from bit 0 up.
+A raw or escaped sample is its 16 bits from bit 0 up. A substream is the
+concatenation of its chunks, and stream bit ``i`` of it lies in bit
+``i mod 128`` of its word ``i / 128``. Bits beyond the end of a substream are
+zero.
+
+Cost of a sample. ``len(n)`` is 16 in a raw chunk and the code length in a
+coded chunk, plus 1 at the first sample of each chunk.
+
+Word order
+~~~~~~~~~~
+
+The eight substreams share one stream of 128-bit words. The order of words is
+the order in which a decoder that holds the minimum asks for them, so the
+decoder never needs a word sooner than the one after those it has. Each
+substream keeps a count ``L`` of bits loaded and ``U`` of bits used.
+
+1. The line's first word is the header: bits [15:0] the marker ``16'h5AC3``,
+   bit [16] the frame parity (bit 0 of ``FRAME_COUNT`` in the frame that
+   wrote it), bits [29:17] the line index ``y`` and zero above.
+2. Then word 0 of substreams 0, 1, 2 to 7, in that order. Each has ``L = 128``
+   and ``U = 0``.
+3. Then the samples are walked by pixel ``x = 0`` to 1919 and, within a
+   pixel, by color R, G, B, W. Each sample adds ``len(n)`` to its substream's
+   ``U``. If then ``L - U < 128``, the substream's next word follows in the
+   stream and ``L`` grows by 128. This check is also made after the last
+   sample, so a substream may end with a word that is all zero.
+
+The next line's header follows at once. A line of coded chunks averages well
+under 16 bits a sample. A line that is raw throughout has 30 x 513 bits per
+substream, 121 words each, and with the header and the trailing words at most
+977 words.
+
+Decoder
+~~~~~~~
+
+The decoder reads the stream from the 256x128 read buffer, which
+``str_rd_*`` fills. It keeps the next eight stream words in flops (the
+prefetch). A refill of the prefetch takes the buffer's port before a DMA
+write, so the buffer sees at most one access a cycle.
+
+It has one core for each color, and each core two contexts, one per parity.
+A context holds a 256-bit window, its bit pointer, ``k``, the predictor and
+its place in the chunk. The four cores work on the same pixel in the same
+cycle and alternate between their contexts, so each context decodes one
+sample every second cycle. The loop of extraction at the pointer, prefix
+count, suffix, and the new pointer and ``k`` has two cycles. Requests of one
+pixel are served from the prefetch in color order in the same cycle. The
+decoded pixel (four 16-bit values) enters the stress FIFO of 32 entries.
+
+The decoder checks the marker and the line index of each header against its
+own line counter (0 after reset or restart, wrapping at ``FRAME_LINES``). On a
+mismatch it sets ``STATUS.hdr_error`` and stops. ``DEC_RESTART`` clears the
+read buffer, the prefetch, the contexts and the FIFO and resumes at line 0.
+Firmware writes it in vertical blanking, with the memory DMA restarted at the
+frame's first word. The frame parity is not checked and is shown in
+``DEC_STATUS``.
+
+Request slack at 33-bit codes. After a sample ``L - U >= 128`` held before
+it, and a sample costs at most 33 bits (an escape and a chunk flag), so a
+context that asks for a word still holds at least 95 unread bits. Its next
+two samples, two and four cycles later, cost at most 66 bits. The third, six
+cycles after the request, is the first that can need the new word. The
+prefetch serves a request in the cycle after it is made and refills one word
+a cycle, so a request waits at most 2 cycles while the prefetch is not empty.
+That leaves 4 cycles. The peak demand is four 32-bit escapes a cycle, one per
+core, which is 128 bits, one word a cycle, and equals the refill rate. A run
+of escapes is bounded because 16 escapes fill a chunk's 512 bits and make it
+raw, so the demand above one word a cycle comes only from chunk flags, 8 bits
+in 64 cycles, which the eight prefetched words absorb. A raw chunk needs
+513 bits in 32 samples, half a word a cycle for all eight substreams.
+
+Stall budget of a line. The FIFO is full, 32 pixels ahead, at the first pixel
+of a line when the line blanking is at least 90 cycles and the read buffer
+holds the line's first 9 words by then. The decoder produces at most one pixel
+a cycle, so it may stall at most 32 cycles within a line, summed over the
+line, for lack of words. A pixel that then finds the FIFO empty is an
+underflow (``doc/interface.rst``).
+
+Encoder
+~~~~~~~
+
+The encoder takes the new stress of each pixel from the stress update, in
+pixel order, 1,920 entries a line. A length pass computes every sample's code
+length and each chunk's coded length with the same ``k`` rule. The samples
+then wait in a 64-pixel delay (4,096 bits of flops) until the raw decision of
+their chunk is known. After the delay, four two-context emitters write the
+flag and the coded or raw samples of each substream into 128-bit words.
+
+Beside the emitters a request model runs the word-order rule on the same
+lengths. It reserves the next slot of the 256x128 write buffer for each
+request, in stream order, the header first. Each completed word is written
+into its slot, the last words of a line at the line's end, and the drain sends
+the slots in order on ``str_wr_*`` as soon as each is filled.
+
+Write stall tolerance. A substream can hold the head slot for up to 512
+cycles, when it codes one bit a sample, while the other seven run raw and fill
+slots behind it. That state holds at most 226 of the 256 slots, and the seven
+raw substreams fill 0.44 words a cycle, so ``str_wr_ready`` may stay low for
+at most 68 consecutive cycles at that occupancy. The interface requires this
+of the DMA. A buffer that is full when a slot must be reserved is an overflow.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  =============================  ======================
+Clock      Port      Frequency                      Enters
+=========  ========  =============================  ======================
+core_clk   core_clk  1.0625 GHz                     southwest corner
+fab_clk    fab_clk   250 MHz, asynchronous          south edge, by AHB
+=========  ========  =============================  ======================
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain. The flops behind it use synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Control registers are
+reset and datapath registers are not. The only crossing is the bus bridge,
+described with the registers.
+
+Modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz). The
+scan ports are declared in the RTL. Scan flops are swapped in and stitched by
+location after the first global placement into eight chains, and the fabric
+flops have a chain of their own. In ``test_mode`` the reset synchronizers pass
+the reset port straight through and every clock gate is open.
+
+Clock gating has two levels. A unit gate is enabled by a registered activity
+flag of its unit, and the stage and bank gates below it by valid. The
+activity flags fall within a few cycles of the last pixel of a line or the
+last DMA word, so a blank line costs what idle costs. With no pixels only the
+trunk up to the unit gates toggles.
+
+Power ratios
+~~~~~~~~~~~~
+
+Work per line is the same at 120 Hz and 60 Hz and only the line period
+doubles. With ``i`` the idle share of full load, the 60 Hz share is about
+``0.5 + i / 2``. At the limit of 15% idle that is 57.5% against the 58% limit,
+so the design aims at an idle share of 10% or less, which gives about 55%.
+
+Floorplan
+---------
+
+The core area is the cell area after scan plus the macro area of 5,297 um2,
+divided by 0.53, in a 3:2 outline with the long side east-west. At the
+planned 8,000 um2 of cells this is about 25,100 um2, 194 x 129 um.
+
+::
+
+    north:  str_rd_*              str_wr_*                   node_rd_*
+    +--------+-------------------------------------+--------+----------------+
+    | read   | decoder   stress update   encoder   | write  | planes  | node |
+    | buffer |                                     | buffer |         | rows |
+    | (MY)   |                                     | (R0)   |         | x3   |
+    +--------+---------------+---------------------+--------+---------+(R0)-+
+    | pixel input            | aging tables x4     |  bus bridge  |  apply   |
+    | zone statistics        | (two pairs)         |  zone sums   |  output  |
+    +------------------------+---------------------+--------------+----------+
+    south:  core_clk (southwest)   scan ports     ahb_*, fab_clk
+    west: pix_in_*                                                east: pix_out_*
+
+=========================  ================  =============  ==============
+Instance                   Macro             Size (um)      Orientation
+=========================  ================  =============  ==============
+u_dec/u_rdbuf              fakeram_256x128   16.72 x 84.0   MY, pins east
+u_enc/u_wrbuf              fakeram_256x128   16.72 x 84.0   R0, pins west
+u_aging/u_table[0..3]      fakeram7_256x32   8.36 x 42.0    pairs, pins out
+u_planes/u_row[0..2]       fakeram7_128x64   16.72 x 21.6   R0, pins west
+=========================  ================  =============  ==============
+
+- The codec buffers stand against the north edge with their pins, all on M4
+  on one side, facing the codec logic between them.
+- The node rows stack along the east edge in the northeast corner, pins west
+  toward the planes logic, which feeds the apply south of it.
+- The aging tables sit south of the decoder in two back-to-back pairs with
+  their pins outward, between the pixel input and the apply.
+- Macros are never rotated, because their M4 pins only work horizontally.
+  Each pin edge has a channel for about five hold buffers an input. Signals
+  cross the macros on M5 to M7.
+- Signals route on M1 to M7. The grid runs from the M1 rails to M8 and M9
+  straps, fed at bump points on M9.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the southwest corner and runs on an upper-layer
+trunk to the centre of its sinks, within 350 ps of insertion delay and 80 ps
+of skew at the slow corner. Port budgets count from the mean clock arrival, so
+the port registers on all four edges hang on branches balanced to the mean,
+within 30 ps, behind at most one gate. The far leaves of the tree are internal
+registers near the node rows and the write buffer.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The setup uncertainty is 3% of the period, 28.2 ps, which leaves 913 ps for a
+register-to-register path, and 5% OCV derates both clock and data. The port
+budgets (375 ps on the pixel edges, 470 ps on the north edges, 1.8 ns on the
+bus) leave at least 440 ps inside the block for the first or last stage, so
+every port is registered at its edge with no logic between pin and flop
+beyond a buffer.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The block is hardened flat, so its whole 2% static drop per rail is its own
+(12.6 mV at 0.63 V). The macros count 1.2 mW per 256x32 and 128x64 macro and
+2.0 mW per 256x128 macro, 12.4 mW in all, on top of the standard cells.
+
+Size
+----
+
+The plan counts about 56,000 synthesized cells before scan at
+``INC_DEPTH = 16``. Hold buffers on the macro inputs, the clock tree and
+repair add several thousand as placed, against the requirement's 50,000.
+``INC_DEPTH`` moves the size by 1,000 to 2,000 cells.
