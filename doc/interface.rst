@@ -98,11 +98,14 @@ Offset  Name               Type  Reset         Fields
                                                [15:0] value, [31:16] slope
 0x2000  ZONE_SUM[zx]       RO    0             zx = 0 to 7, 32-bit sum
 0x2020  ZONE_INFO          RO    0             [4:0] zone row, [15:8] updates, wrapping
-0x2024  BRIDGE_STATUS      RO    1             [0] core in reset, as the bridge sees it
+0x2024  BRIDGE_STATUS      RO    -             [0] core in reset, as the bridge sees it
 ======  =================  ====  ============  ===================================
 
 Entries ``j >= INC_DEPTH`` of an increment table read 0 and ignore writes.
-``upd_once`` clears itself at the first pixel of the next frame. Reading
+``BRIDGE_STATUS[0]`` follows the core reset through a synchronizer even while
+the fabric side is in reset, so it reads 1 after power-up and the true core
+state after a fabric reset alone. ``upd_once`` clears itself at the first
+pixel of the next frame. Reading
 ``DEC_RESTART`` returns 0. ``ahb_irq`` is high while ``STATUS & IRQ_EN`` is
 not zero, a few fabric cycles after the core sets the bit.
 
@@ -117,40 +120,47 @@ acknowledge with the read data, an error bit and the same sequence bit. The
 fabric side ends the AHB transfer (``ahb_hreadyout`` high, OKAY or the
 two-cycle ERROR) only on an acknowledge that matches its sequence bit, then
 drops the request, toggles the sequence bit and waits for the acknowledge to
-fall. A register access takes about 8 to 12 fabric cycles.
+fall. A register access takes 5 or 6 wait states. Unaligned addresses end
+with ERROR. After a fabric reset the sequence bit starts as the inverse of
+the last acknowledge seen, so the first request is always new.
 
 An aging-table access waits for a cycle in which that table's macro is idle,
 which means no pixel reads it. If none comes within 4,096 core cycles the
-access ends with ERROR and ``STATUS.table_timeout`` is set.
+access ends with ERROR and ``STATUS.table_timeout`` is set. An access that
+ends with ERROR was not done.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-============================================  ==================================================
-Case                                          Outcome
-============================================  ==================================================
-Aging-table write while pixels read the table The write lands in the first cycle in which no pixel
-                                              reads that macro. Pixels read before that cycle see
-                                              the old entry and pixels after it the new one.
-Aging-table read during video                 Returns the entry in the first idle cycle.
-Increment-table or zone-weight write during   The new value is used from the cycle after the core
-an update frame                               accepts the request. Pixels at stage 1 in that cycle
-                                              or earlier use the old value. The order against a
-                                              given pixel is free within the access's handshake.
-Zone sums read while a zone row completes     All eight sums and ``ZONE_INFO`` change on one fabric
-                                              edge. Firmware reads ``ZONE_INFO`` before and after
-                                              the sums and reads again if ``updates`` moved.
-Zone row completing while the previous row    The previous row is overwritten. Firmware has about
-is still unread                               240 line periods to read a row.
-CTRL, LUMA_WEIGHTS write during video         Used from the cycle after the core accepts it.
-FRAME_LINES write during a frame              Used at the next line end. Write it in vertical
-                                              blanking.
-STATUS write-one-to-clear while the core      The set wins, so no event is lost.
+================================================  ====================================================
+Case                                              Outcome
+================================================  ====================================================
+Aging-table write while pixels read the table     The write lands in the first cycle in which no pixel
+                                                  reads that macro. Pixels read before that cycle see
+                                                  the old entry and pixels after it the new one.
+Aging-table read during video                     Returns the entry in the first idle cycle.
+Increment-table or zone-weight write during       The new value is used from the cycle after the core
+an update frame                                   accepts the request. Pixels at stage 1 in that cycle
+                                                  or earlier use the old value. The order against a
+                                                  given pixel is free within the access's handshake.
+Zone sums read while a zone row completes         All eight sums and ``ZONE_INFO`` change on one fabric
+                                                  edge. Firmware reads ``ZONE_INFO`` before and after
+                                                  the sums and reads again if ``updates`` moved.
+Zone row completing while the previous row        The previous row is overwritten. Firmware has about
+is still unread                                   240 line periods to read a row.
+CTRL, LUMA_WEIGHTS write during video             Used from the cycle after the core accepts it.
+CTRL write in the cycle that clears               The write wins.
+``upd_once``
+UNDERFLOW_COUNT write in the cycle of an          The count restarts at 1.
+underflow
+FRAME_LINES write during a frame                  Used at the next line end. Write it in vertical
+                                                  blanking.
+STATUS write-one-to-clear while the core          The set wins, so no event is lost.
 sets the same bit
-Decoder prefetch refill and a DMA write on    The refill wins, the DMA word waits (``str_rd_ready``
-the read buffer                               low).
-Node-row load and a node read                 They use different macros by construction.
-============================================  ==================================================
+Decoder prefetch refill and a DMA write on        The refill wins, the DMA word waits (``str_rd_ready``
+the read buffer                                   low).
+Node-row load and a node read                     They use different macros by construction.
+================================================  ====================================================
 
 Resets
 ------
