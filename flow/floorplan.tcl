@@ -1,0 +1,189 @@
+source flow/settings.tcl
+start_stage floorplan
+
+read_libraries
+read_verilog $build/synth/synth.v
+link_design $top
+read_constraints $func_sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# CORE SIZE
+
+# The core holds the cells as they will be after the scan swap and the macros at
+# 53% utilization, in a 3:2 outline with the long side east-west. The plan's
+# 8,000 um2 of cells gave about 194 x 129 um. The first netlist of the full RTL
+# has 11,320 um2 of cells, 21,800 flops that grow by 1,590 um2 in the swap, and
+# 5,297 um2 of macros, which gives 34,330 um2, about 227 x 151 um.
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    continue
+  }
+  set cell_area [expr { $cell_area + $area }]
+  set twin [scan_twin [$master getName]]
+  if { $twin ne "" } {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set twin_area [expr { [microns [$twin_master getWidth]] * [microns [$twin_master getHeight]] }]
+    set scan_area [expr { $scan_area + $twin_area - $area }]
+  }
+}
+set core_area [expr { ($cell_area + $scan_area + $macro_area) / 0.53 }]
+
+set site_width 0.054
+set row_height 0.27
+set core_width [expr { $site_width * round(sqrt(1.5 * $core_area) / $site_width) }]
+set core_height [expr { 2 * $row_height * round($core_width / 1.5 / (2 * $row_height)) }]
+set margin 2.16
+puts [format "Core: cells %.0f um2, scan swap %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
+  $cell_area $scan_area $macro_area $core_width $core_height]
+
+set x0 $margin
+set y0 $margin
+set x1 [expr { $margin + $core_width }]
+set y1 [expr { $margin + $core_height }]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr { $x1 + $margin }] [expr { $y1 + $margin }]] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+
+# Each pin edge gets a channel for about five hold buffers per input and the
+# macro's own input and output registers. The 139 inputs of a 256x128 buffer
+# take some 700 BUFx2 (61 um2) along its 84 um edge, under 1 um at full density,
+# and its registers take about as much again.
+set channel 5.4
+
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc index_of {inst} {
+  regexp {u_(?:table|row)\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+  return $index
+}
+
+# The macros' M4 pins sit on tracks only at a y that is a multiple of the M4
+# pitch, so place_macro would move any other y up, past the core edge.
+proc on_track {y} {
+  return [expr { 0.048 * floor($y / 0.048 + 1e-6) }]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x [on_track $y]] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set read_buffer [macros_of fakeram_256x128 {^u_dec[./]u_rdbuf[./]}]
+set write_buffer [macros_of fakeram_256x128 {^u_enc[./]u_wrbuf[./]}]
+set aging_tables [lsort -command {apply {{a b} { expr { [index_of $a] - [index_of $b] } }}} \
+  [macros_of fakeram7_256x32 {^u_aging[./]u_table}]]
+set node_rows [lsort -command {apply {{a b} { expr { [index_of $a] - [index_of $b] } }}} \
+  [macros_of fakeram7_128x64 {^u_planes[./]u_row}]]
+if { [llength $read_buffer] != 1 || [llength $write_buffer] != 1
+     || [llength $aging_tables] != 4 || [llength $node_rows] != 3 } {
+  error "macros not found by name: read [llength $read_buffer], write [llength $write_buffer],\
+    aging [llength $aging_tables], node rows [llength $node_rows]"
+}
+
+# Codec buffers against the north edge, pins facing the codec logic between them.
+set buffer_width 16.72
+set buffer_height 84.0
+place $read_buffer $x0 [expr { $y1 - $buffer_height }] MY
+set write_x [expr { $x0 + $site_width * round(0.66 * $core_width / $site_width) }]
+place $write_buffer $write_x [expr { $y1 - $buffer_height }] R0
+
+# Node rows stacked in the northeast corner, pins west toward the planes logic.
+set row_width 16.72
+set row_height_macro 21.6
+set node_x [expr { $x1 - $row_width }]
+foreach inst $node_rows {
+  place $inst $node_x [expr { $y1 - $row_height_macro * ([index_of $inst] + 1) }] R0
+}
+
+# Aging tables against the south edge under the decoder, in two back-to-back
+# pairs with their pins outward. The pairs stand two channels apart.
+set table_width 8.36
+set table_height 42.0
+set aging_x [expr { $x0 + $site_width * round(0.24 * $core_width / $site_width) }]
+set pair_step [expr { 2 * $table_width + 2 * $channel }]
+foreach inst $aging_tables {
+  set index [index_of $inst]
+  set x [expr { $aging_x + ($index / 2) * $pair_step + ($index % 2) * $table_width }]
+  place $inst $x $y0 [expr { $index % 2 ? "MY" : "R0" }]
+}
+set aging_end [expr { $aging_x + 2 * $pair_step - 2 * $channel }]
+
+# Pin channels are kept free of logic in global placement, so that the hold
+# buffers of the macro inputs find room there after the clock tree. The blockages
+# are soft, so legalization and repairs may still use them.
+proc channel_blockage {llx lly urx ury} {
+  create_blockage -region [list $llx $lly $urx $ury] -soft
+}
+channel_blockage [expr { $x0 + $buffer_width }] [expr { $y1 - $buffer_height }] \
+  [expr { $x0 + $buffer_width + $channel }] $y1
+channel_blockage [expr { $write_x - $channel }] [expr { $y1 - $buffer_height }] $write_x $y1
+channel_blockage [expr { $node_x - $channel }] [expr { $y1 - 3 * $row_height_macro }] $node_x $y1
+foreach pair {0 1} {
+  set left [expr { $aging_x + $pair * $pair_step }]
+  set right [expr { $left + 2 * $table_width }]
+  channel_blockage [expr { $left - $channel }] $y0 $left [expr { $y0 + $table_height }]
+  channel_blockage $right $y0 [expr { $right + $channel }] [expr { $y0 + $table_height }]
+}
+
+check_macros
+
+# TAPS
+
+# Taps 25 um apart keep every cell within the 30 um rule, and the rows cut short
+# beside the macros get a tap at each end.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+# PINS
+
+proc port_names {pattern} {
+  return [lmap port [get_ports $pattern] { get_full_name $port }]
+}
+proc edge {side from to} {
+  return [format "%s:%.2f-%.2f" $side $from $to]
+}
+
+set pixel_top [expr { $y1 - $buffer_height - 2 }]
+set_io_pin_constraint -region [edge left [expr { $y0 + 2 }] $pixel_top] \
+  -pin_names [port_names pix_in_*]
+set_io_pin_constraint -region [edge right [expr { $y0 + 2 }] [expr { $y1 - 3 * $row_height_macro - 2 }]] \
+  -pin_names [port_names pix_out_*]
+
+set_io_pin_constraint -region [edge top [expr { $x0 + $buffer_width + 2 }] [expr { $x0 + 0.30 * $core_width }]] \
+  -pin_names [port_names str_rd_*]
+set_io_pin_constraint -region [edge top [expr { $x0 + 0.36 * $core_width }] [expr { $write_x - 2 }]] \
+  -pin_names [port_names str_wr_*]
+set_io_pin_constraint -region [edge top [expr { $write_x + $buffer_width + 2 }] [expr { $node_x - 2 }]] \
+  -pin_names [port_names node_rd_*]
+
+set_io_pin_constraint -region [edge bottom [expr { $x0 + 6 }] [expr { $aging_x - 2 * $channel }]] \
+  -pin_names [concat core_rst_n scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
+set_io_pin_constraint -region [edge bottom [expr { $x0 + 0.62 * $core_width }] [expr { $x0 + 0.95 * $core_width }]] \
+  -pin_names [concat fab_clk fab_rst_n [port_names ahb_*]]
+
+# The core clock enters at the southwest corner.
+place_pin -pin_name core_clk -layer M5 -location [list [expr { $x0 + 3 }] 0] -force_to_die_boundary
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+save_stage floorplan
+report_stage floorplan
