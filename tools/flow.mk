@@ -1,0 +1,130 @@
+DESIGN := spittal_osc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export PLATFORM_DIR BUILD_DIR
+
+SYNTH_TOOL := gatesyn
+ROUTER := laypnr -exit
+PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+SIGNOFF := signoff
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+TIMED = /usr/bin/time -o $(LOGS)/$(1).time -f '$(1) %e s %M KB'
+FLOW_COMMON := flow/settings.tcl tools/flow.mk constraints/func.sdc
+
+# A stage reruns only when the hash of its inputs changes, so a stage whose
+# netlist or DEF comes out the same stops a rerun there. The stamp is touched
+# only when the hash changes.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script in the router, then draws the stage from its DEF.
+define stage
+	$(call TIMED,$(1)) $(ROUTER) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || (tail -30 $(LOGS)/$(1).log; exit 1)
+	STAGE=$(1) $(PICTURE) flow/picture.tcl > $(LOGS)/$(1).picture.log 2>&1 \
+	  || (tail -30 $(LOGS)/$(1).picture.log; exit 1)
+endef
+
+.PHONY: FORCE synth floorplan scan_swap pdn global_place scan_stitch detail_place \
+        flow flow-ci flow-cases signoff-early flow-clean
+
+# SYNTHESIS
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,tools/synth.tcl constraints/func.sdc tools/flow.mk $(RTL_FILES))
+
+$(BUILD_DIR)/synth/synth.v: $(STAMPS)/synth.sha
+	@rm -rf $(BUILD_DIR)/synth
+	@mkdir -p $(BUILD_DIR)/synth
+	$(call TIMED,synth) $(SYNTH_TOOL) tools/synth.tcl $(BUILD_DIR)/synth constraints/func.sdc $(RTL_FILES) \
+	  > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst|total)' $(BUILD_DIR)/synth/synth_results.txt
+
+synth: $(BUILD_DIR)/synth/synth.v
+
+# LAYOUT STAGES
+
+$(STAMPS)/floorplan.sha: $(BUILD_DIR)/synth/synth.v FORCE
+	$(call stamp,flow/floorplan.tcl flow/picture.tcl $(FLOW_COMMON) $<)
+
+$(BUILD_DIR)/floorplan/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call stage,floorplan)
+
+$(STAMPS)/scan_swap.sha: $(BUILD_DIR)/floorplan/floorplan.odb FORCE
+	$(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD_DIR)/floorplan/floorplan.def)
+
+$(BUILD_DIR)/scan_swap/scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call stage,scan_swap)
+
+$(STAMPS)/pdn.sha: $(BUILD_DIR)/scan_swap/scan_swap.odb FORCE
+	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $(BUILD_DIR)/scan_swap/scan_swap.def)
+
+$(BUILD_DIR)/pdn/pdn.odb: $(STAMPS)/pdn.sha
+	$(call stage,pdn)
+
+$(STAMPS)/global_place.sha: $(BUILD_DIR)/pdn/pdn.odb FORCE
+	$(call stamp,flow/global_place.tcl $(FLOW_COMMON) $(BUILD_DIR)/pdn/pdn.def)
+
+$(BUILD_DIR)/global_place/global_place.odb: $(STAMPS)/global_place.sha
+	$(call stage,global_place)
+
+$(STAMPS)/scan_stitch.sha: $(BUILD_DIR)/global_place/global_place.odb FORCE
+	$(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD_DIR)/global_place/global_place.def)
+
+$(BUILD_DIR)/scan_stitch/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call stage,scan_stitch)
+
+$(STAMPS)/detail_place.sha: $(BUILD_DIR)/scan_stitch/scan_stitch.odb FORCE
+	$(call stamp,flow/detail_place.tcl $(FLOW_COMMON) $(BUILD_DIR)/scan_stitch/scan_stitch.def)
+
+$(BUILD_DIR)/detail_place/detail_place.odb: $(STAMPS)/detail_place.sha
+	$(call stage,detail_place)
+
+floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
+scan_swap: $(BUILD_DIR)/scan_swap/scan_swap.odb
+pdn: $(BUILD_DIR)/pdn/pdn.odb
+global_place: $(BUILD_DIR)/global_place/global_place.odb
+scan_stitch: $(BUILD_DIR)/scan_stitch/scan_stitch.odb
+detail_place: $(BUILD_DIR)/detail_place/detail_place.odb
+
+flow: detail_place
+	@cat $(LOGS)/*.time
+
+# CHECKS
+
+# Constraints and taps of the placed design against the limits, before routing.
+signoff-early: global_place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place/global_place.def
+
+# Each case must stop its stage with the named message.
+CASE_DIR := $(BUILD_DIR)/cases
+define expect_failure
+	@rm -rf $(CASE_DIR)/$(1)
+	@mkdir -p $(CASE_DIR)/$(1)
+	@cp -r $(BUILD_DIR)/$(2) $(CASE_DIR)/$(1)/
+	@if [ -n "$(4)" ]; then BUILD_DIR=$(CASE_DIR)/$(1) $(ROUTER) $(4) > $(CASE_DIR)/$(1)/edit.log 2>&1 \
+	  || (tail -20 $(CASE_DIR)/$(1)/edit.log; exit 1); fi
+	@if BUILD_DIR=$(CASE_DIR)/$(1) FUNC_SDC=$(5) $(ROUTER) flow/$(3).tcl > $(CASE_DIR)/$(1)/run.log 2>&1; then \
+	  echo "$(1): $(3) passed a bad input"; exit 1; fi
+	@grep -q "$(6)" $(CASE_DIR)/$(1)/run.log || (echo "$(1): $(3) failed for another reason"; \
+	  tail -5 $(CASE_DIR)/$(1)/run.log; exit 1)
+	@echo "$(1): $(3) stopped as it should: $$(grep -m1 '$(6)' $(CASE_DIR)/$(1)/run.log)"
+endef
+
+flow-cases: global_place
+	$(call expect_failure,unmatched_constraint,synth,floorplan,,tests/cases/unmatched_constraint.sdc,match nothing)
+	$(call expect_failure,unconstrained_endpoint,pdn,global_place,,tests/cases/unconstrained_endpoint.sdc,check_setup found)
+	$(call expect_failure,illegal_macro,pdn,global_place,tests/cases/illegal_macro.tcl,constraints/func.sdc,overlap)
+	$(call expect_failure,floating_supply,pdn,global_place,tests/cases/floating_supply.tcl,constraints/func.sdc,is not connected)
+
+flow-ci: global_place flow-cases
+
+flow-clean:
+	rm -rf $(BUILD_DIR)
