@@ -56,7 +56,10 @@ scan_out           out  8      -         chain outputs
 
 A transfer on a valid/ready port happens at a rising edge where both are
 high. The sender holds valid and data until then. Every ready and valid that
-the slice drives comes straight from a flop.
+the slice drives comes straight from a flop. ``str_wr_ready`` feeds the next
+state of ``str_wr_valid`` and the drain's clock-gate enables through a few
+gates. A word already offered on ``str_wr`` stays offered until taken, also
+after a write overflow.
 
 Node words carry, per color ``c``, bits ``[16c+9:16c]`` as the Q1.9 gain and
 ``[16c+15:16c+10]`` as the signed offset.
@@ -240,7 +243,13 @@ Memory DMA requirements
 - ``str_rd_*`` carries the compressed stress of each line in stream order,
   header first. The read buffer must hold a line's first 9 words when the
   line's first pixel arrives, with at least 90 cycles of line blanking, and the
-  DMA must keep it from running dry for more than 32 cycles in a line.
+  DMA must keep it from running dry for more than 32 cycles in a line. On a
+  line that is raw throughout the buffer's port is 97% busy, so the DMA must
+  offer a word in at least 90% of the cycles in which ``str_rd_ready`` is
+  high. With 30% random gaps such lines underflow.
+- After ``DEC_RESTART`` the DMA offers the frame's first word no earlier than
+  the second cycle after the core accepts the write. Words taken up to then
+  are dropped.
 - ``str_wr_ready`` may stay low for at most 68 consecutive cycles at the worst
   write-buffer occupancy (``doc/spec.rst``, write stall tolerance).
 - ``node_rd_*`` carries node rows in order, 121 words each, restarting at row

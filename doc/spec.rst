@@ -254,8 +254,10 @@ pixel are served from the prefetch in color order in the same cycle. The
 decoded pixel (four 16-bit values) enters the stress FIFO of 32 entries.
 
 The decoder checks the marker and the line index of each header against its
-own line counter (0 after reset or restart, wrapping at ``FRAME_LINES``). On a
-mismatch it sets ``STATUS.hdr_error`` and stops. ``DEC_RESTART`` clears the
+own line counter (0 after reset or restart, wrapping at ``FRAME_LINES``),
+which advances on each matching header. Bits above 29 are not checked. On a
+mismatch it sets ``STATUS.hdr_error`` and stops, and ``DEC_STATUS[12:0]``
+keeps the expected index. ``DEC_RESTART`` clears the
 read buffer, the prefetch, the contexts and the FIFO and resumes at line 0.
 Firmware writes it in vertical blanking, with the memory DMA restarted at the
 frame's first word. The frame parity is not checked and is shown in
@@ -400,8 +402,8 @@ The setup uncertainty is 3% of the period, 28.2 ps, which leaves 913 ps for a
 register-to-register path, and 5% OCV derates both clock and data. The port
 budgets (375 ps on the pixel edges, 470 ps on the north edges, 1.8 ns on the
 bus) leave at least 440 ps inside the block for the first or last stage, so
-every port is registered at its edge with no logic between pin and flop
-beyond a buffer.
+every port is registered at its edge. Only ``str_wr_ready`` passes a few
+gates, into the drain's next state, before its flop.
 
 IR drop budget
 ~~~~~~~~~~~~~~
