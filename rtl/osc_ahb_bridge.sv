@@ -88,6 +88,7 @@ module osc_ahb_bridge (
   logic         raise;
 
   logic         zone_seen_q;
+  logic         zone_last_q;
   logic         zone_change;
   logic         zone_gclk;
   logic [31:0]  zone_sum_q [8];
@@ -292,13 +293,16 @@ module osc_ahb_bridge (
   assign ahb_irq = irq_q;
 
   // ZONE SUM FILE
-  // The seen copy follows the toggle through reset, so rows completed during
-  // a fabric reset are dropped.
+  // The seen copies follow the toggle through reset, so rows completed during
+  // a fabric reset are dropped. A core reset returns the toggle to 0, which is
+  // no new row: the change is taken one cycle after the core state's
+  // synchronizer has settled, and never while the core is seen in reset.
   always_ff @(posedge clk) begin
     zone_seen_q <= zone_toggle_sync;
+    zone_last_q <= zone_seen_q;
   end
 
-  assign zone_change = zone_toggle_sync ^ zone_seen_q;
+  assign zone_change = (zone_seen_q ^ zone_last_q) & core_running_sync & ~core_in_reset_q;
 
   osc_clock_gate u_zone_gate (
     .clk    (clk),
