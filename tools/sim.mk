@@ -1,0 +1,42 @@
+BENCH_DIR ?= build/bench
+BENCH_TOP ?= spittal_osc_tb
+BENCH_THREADS ?= 4
+BENCH_TESTS ?= workload rate60 idle escapes write_stall firmware extremes underflow core_reset fabric_reset tall
+PERIOD_NS ?= 0.94118
+
+BENCH_MODEL := model/osc_ref_arith_pkg.sv model/osc_ref_codec_pkg.sv model/osc_ref_model_pkg.sv
+BENCH_FILES := $(BENCH_MODEL) tb/osc_tb_patterns_pkg.sv tb/spittal_osc_tb.sv
+BENCH_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv \
+                tb/cells/ICGx1_ASAP7_75t_L.sv
+BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+                   --output-split-cfuncs 1000 --output-groups $(BENCH_THREADS) -j $(BENCH_THREADS) \
+                   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module $(BENCH_TOP)
+
+.PHONY: bench bench-build bench-lint
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR_BENCH) --Mdir $(BENCH_DIR)/obj $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+# Each run must end with BENCH PASS as its last line
+bench: bench-build
+	@status=0; \
+	for test in $(BENCH_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/$$test.log | tail -n 1); \
+	  printf '%-14s %-12s %6.1f s\n' $$test "$$last" $$(awk "BEGIN {print $$end - $$start}"); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then status=1; fi; \
+	done; \
+	exit $$status
+
+bench-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --timing --top-module $(BENCH_TOP) \
+	  $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES)
