@@ -61,9 +61,10 @@ Stage  Work
 11     output register at the east edge
 =====  ==========================================================
 
-A pixel sampled at ``pix_in_*`` on rising edge ``n`` appears on ``pix_out_*``
-after rising edge ``n + 12`` and is sampled by the next block at edge
-``n + 13``. The latency figure of the testbench counts 12.
+A pixel sampled into stage 0 at rising edge ``n`` reaches stage ``k`` at edge
+``n + k``, so it appears on ``pix_out_*`` after edge ``n + 11`` and the next
+block samples it at edge ``n + 12``. The latency is 12 cycles from sample to
+sample, the figure the testbench prints.
 
 When ``CTRL.comp_en`` is 0 the data passes through the same 12 stages
 unchanged.
@@ -221,8 +222,9 @@ decoder never needs a word sooner than the one after those it has. Each
 substream keeps a count ``L`` of bits loaded and ``U`` of bits used.
 
 1. The line's first word is the header: bits [15:0] the marker ``16'h5AC3``,
-   bit [16] the frame parity (bit 0 of ``FRAME_COUNT`` in the frame that
-   wrote it), bits [29:17] the line index ``y`` and zero above.
+   bit [16] the frame parity (bit 0 of ``FRAME_COUNT`` once the frame that
+   wrote it has been counted, so the first frame after reset writes 1),
+   bits [29:17] the line index ``y`` and zero above.
 2. Then word 0 of substreams 0, 1, 2 to 7, in that order. Each has ``L = 128``
    and ``U = 0``.
 3. Then the samples are walked by pixel ``x = 0`` to 1919 and, within a
@@ -260,7 +262,8 @@ mismatch it sets ``STATUS.hdr_error`` and stops, and ``DEC_STATUS[12:0]``
 keeps the expected index. ``DEC_RESTART`` clears the
 read buffer, the prefetch, the contexts and the FIFO and resumes at line 0.
 Firmware writes it in vertical blanking, with the memory DMA restarted at the
-frame's first word. The frame parity is not checked and is shown in
+frame's first word. While ``CTRL.dec_en`` is 0 the decoder takes nothing from
+the read buffer, and the pixels use stress 0 without counting an underflow. The frame parity is not checked and is shown in
 ``DEC_STATUS``.
 
 Request slack at 33-bit codes. After a sample ``L - U >= 128`` held before
