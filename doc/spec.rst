@@ -145,7 +145,7 @@ Stress update
 -------------
 
 On an update frame every subpixel gets an increment. Color ``c`` has an
-increment table of ``INC_DEPTH`` entries (a top parameter, 8, 16 or 32; 16
+increment table of ``INC_DEPTH`` entries (a top parameter, 8, 16 or 32; 8
 as built), each a 10-bit unsigned ``v[j]`` and an 11-bit signed ``d[j]``.
 With ``b = log2(INC_DEPTH)``, the subpixel's input level ``p`` (12 bits)
 gives ``j = p >> (12 - b)`` and ``f = p & ((1 << (12 - b)) - 1)``::
@@ -418,7 +418,12 @@ The block is hardened flat, so its whole 2% static drop per rail is its own
 Size
 ----
 
-The plan counts about 56,000 synthesized cells before scan at
-``INC_DEPTH = 16``. Hold buffers on the macro inputs, the clock tree and
-repair add several thousand as placed, against the requirement's 50,000.
-``INC_DEPTH`` moves the size by 1,000 to 2,000 cells.
+The plan counted about 56,000 synthesized cells before scan at
+``INC_DEPTH = 16``. The first full synthesis gave 66,469 cells (21,942 flops)
+at 16 and 64,574 (21,275 flops) at 8, and the first placement 70,001 cells at
+16. The codec alone is about 38,600 cells against the planned 24,000, most of
+it the 64-pixel delay, the stress FIFO, the decoder windows and the
+encoder's spare pending word per context. ``INC_DEPTH`` is therefore set to 8,
+the smallest accepted depth and the nearest to the requirement's 50,000, and
+the planned size of the block is the measured one, about 68,000 cells as
+placed. Nothing is padded or cut to reach a figure.

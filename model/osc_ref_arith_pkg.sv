@@ -8,8 +8,8 @@ package osc_ref_arith_pkg;
   localparam int ZoneColumns = 8;
   localparam int ZoneRows = 18;
   localparam int Latency = 12;
-  localparam int IncDepth = 16;            // top parameter default
-  localparam int IncBits = 4;              // log2(IncDepth)
+  localparam int IncDepth = 8;             // top parameter default
+  localparam int IncBits = 3;              // log2(IncDepth)
   localparam int IncShift = 12 - IncBits;
 
   function automatic longint clamp(input longint value, input longint low, input longint high);

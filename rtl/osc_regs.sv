@@ -1,6 +1,6 @@
 // Core-clock register file and the core end of the bus handshake.
 module osc_regs #(
-  parameter int INC_DEPTH = 16
+  parameter int INC_DEPTH = 8
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Stress FIFO pop at stage 1 and the increment pipeline to the encoder.
 module osc_stress_upd #(
-  parameter int INC_DEPTH = 16
+  parameter int INC_DEPTH = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

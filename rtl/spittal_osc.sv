@@ -1,6 +1,6 @@
 // Spittal-OSC slice: stress and uniformity compensation of 1,920 columns.
 module spittal_osc #(
-  parameter int INC_DEPTH = 16
+  parameter int INC_DEPTH = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
