@@ -17,6 +17,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORT BUDGETS
+
+# The specification gives no budget for the scan ports. Shift mode runs at
+# 100 MHz and the tester's edges are taken at half a period; in func mode the
+# scan ports are held by case analysis and keep the north edge's budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 # MACROS
 
 [[macro]]
