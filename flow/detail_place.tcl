@@ -3,12 +3,19 @@ start_stage detail_place
 
 open_stage scan_stitch
 
+# PORT BUFFERS
+
+# Every port that switches gets a buffer of its own, so that no port meets a
+# logic gate directly. Ports held by case analysis are left out, and scan_en
+# has its own tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # REPAIR
 
 # Slew, capacitance and fanout first, then setup at the slow corner, each time
 # followed by legal placement of what the repair added.
 estimate_parasitics -placement
-repair_design
+with_test_ports_free { repair_design }
 detailed_placement
 
 estimate_parasitics -placement

@@ -107,11 +107,15 @@ set write_x [expr { $x0 + $site_width * round(0.66 * $core_width / $site_width) 
 place $write_buffer $write_x [expr { $y1 - $buffer_height }] R0
 
 # Node rows stacked in the northeast corner, pins west toward the planes logic.
+# Each row's lowest pin lies 48 nm above its edge, where a wire to it would
+# pass too near the obstruction of an abutting row below, so the rows stand
+# 1.08 um apart.
 set row_width 16.72
 set row_height_macro 21.6
+set row_gap 1.08
 set node_x [expr { $x1 - $row_width }]
 foreach inst $node_rows {
-  place $inst $node_x [expr { $y1 - $row_height_macro * ([index_of $inst] + 1) }] R0
+  place $inst $node_x [expr { $y1 - ($row_height_macro + $row_gap) * [index_of $inst] - $row_height_macro }] R0
 }
 
 # Aging tables against the south edge under the decoder, in two back-to-back
@@ -136,7 +140,7 @@ proc channel_blockage {llx lly urx ury} {
 channel_blockage [expr { $x0 + $buffer_width }] [expr { $y1 - $buffer_height }] \
   [expr { $x0 + $buffer_width + $channel }] $y1
 channel_blockage [expr { $write_x - $channel }] [expr { $y1 - $buffer_height }] $write_x $y1
-channel_blockage [expr { $node_x - $channel }] [expr { $y1 - 3 * $row_height_macro }] $node_x $y1
+channel_blockage [expr { $node_x - $channel }] [expr { $y1 - 3 * $row_height_macro - 2 * $row_gap }] $node_x $y1
 foreach pair {0 1} {
   set left [expr { $aging_x + $pair * $pair_step }]
   set right [expr { $left + 2 * $table_width }]
@@ -165,7 +169,7 @@ proc edge {side from to} {
 set pixel_top [expr { $y1 - $buffer_height - 2 }]
 set_io_pin_constraint -region [edge left [expr { $y0 + 2 }] $pixel_top] \
   -pin_names [port_names pix_in_*]
-set_io_pin_constraint -region [edge right [expr { $y0 + 2 }] [expr { $y1 - 3 * $row_height_macro - 2 }]] \
+set_io_pin_constraint -region [edge right [expr { $y0 + 2 }] [expr { $y1 - 3 * $row_height_macro - 2 * $row_gap - 2 }]] \
   -pin_names [port_names pix_out_*]
 
 set_io_pin_constraint -region [edge top [expr { $x0 + $buffer_width + 2 }] [expr { $x0 + 0.30 * $core_width }]] \

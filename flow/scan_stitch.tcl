@@ -136,8 +136,10 @@ close $out
 
 # SCAN ENABLE TREE
 
-# scan_en reaches every SE pin through its own two-level buffer tree: a leaf
-# buffer for each 12 um square of flops and a branch buffer for every 4 x 4 leaves.
+# scan_en reaches every SE pin through its own buffer tree: a leaf buffer for
+# each 12 um square of flops, a branch buffer for every 4 x 4 leaves, a trunk
+# buffer for each quarter of the branches and one root, so that the port drives
+# a single input and no net spans the die.
 set scan_enable [$block findNet scan_en]
 set leaf_size [expr { round(12.0 * [$block getDbUnitsPerMicron]) }]
 array unset leaves
@@ -171,18 +173,27 @@ foreach key [lsort [array names leaves]] {
   set input [buffer_at scan_enable_leaf_${column}_$row BUFx4_ASAP7_75t_L $leaves($key)]
   lappend branches([expr { $column / 4 }],[expr { $row / 4 }]) $input
 }
+set branch_columns [expr { 1 + [tcl::mathfunc::max {*}[lmap key [array names branches] { lindex [split $key ,] 0 }]] }]
+set branch_rows [expr { 1 + [tcl::mathfunc::max {*}[lmap key [array names branches] { lindex [split $key ,] 1 }]] }]
+array unset trunks
 foreach key [lsort [array names branches]] {
   lassign [split $key ,] column row
   set input [buffer_at scan_enable_branch_${column}_$row BUFx12f_ASAP7_75t_L $branches($key)]
-  $input connect $scan_enable
+  lappend trunks([expr { 2 * $column / $branch_columns }],[expr { 2 * $row / $branch_rows }]) $input
 }
+set roots {}
+foreach key [lsort [array names trunks]] {
+  lassign [split $key ,] column row
+  lappend roots [buffer_at scan_enable_trunk_${column}_$row BUFx12f_ASAP7_75t_L $trunks($key)]
+}
+[buffer_at scan_enable_root BUFx16f_ASAP7_75t_L $roots] connect $scan_enable
 foreach iterm [$scan_enable getITerms] {
-  if { ![string match scan_enable_branch_* [[$iterm getInst] getName]] } {
+  if { [[$iterm getInst] getName] ne "scan_enable_root" } {
     error "[[$iterm getInst] getName] is still on scan_en itself"
   }
 }
 set_dont_touch [get_nets scan_en]
-puts "Scan enable tree: [array size leaves] leaves, [array size branches] branches"
+puts "Scan enable tree: [array size leaves] leaves, [array size branches] branches, [array size trunks] trunks"
 
 global_connect
 check_supply_pins
