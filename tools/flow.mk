@@ -32,8 +32,8 @@ define stage
 	  || (tail -30 $(LOGS)/$(1).picture.log; exit 1)
 endef
 
-.PHONY: FORCE synth floorplan scan_swap pdn global_place scan_stitch detail_place \
-        flow flow-ci flow-cases signoff-early flow-clean
+.PHONY: FORCE synth floorplan scan_swap pdn global_place scan_stitch detail_place cts route eco final \
+        views signoff flow flow-ci flow-cases signoff-early flow-clean
 
 # SYNTHESIS
 
@@ -87,15 +87,88 @@ $(STAMPS)/detail_place.sha: $(BUILD_DIR)/scan_stitch/scan_stitch.odb FORCE
 $(BUILD_DIR)/detail_place/detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call stage,detail_place)
 
+$(STAMPS)/cts.sha: $(BUILD_DIR)/detail_place/detail_place.odb FORCE
+	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $(BUILD_DIR)/detail_place/detail_place.def)
+
+$(BUILD_DIR)/cts/cts.odb: $(STAMPS)/cts.sha
+	$(call stage,cts)
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/cts/cts.odb FORCE
+	$(call stamp,flow/route.tcl $(FLOW_COMMON) $(BUILD_DIR)/cts/cts.def)
+
+$(BUILD_DIR)/route/route.odb: $(STAMPS)/route.sha
+	$(call stage,route)
+
+# The ECO times the routed database from the routing stage's extraction, or
+# from the SPEF files that ECO_SPEF_SLOW and ECO_SPEF_FAST name (sign-off's).
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+export ECO_SPEF_SLOW ECO_SPEF_FAST
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/route/route.odb FORCE
+	$(call stamp,flow/eco.tcl $(FLOW_COMMON) $(BUILD_DIR)/route/route.def $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+
+$(BUILD_DIR)/eco/eco.odb: $(STAMPS)/eco.sha
+	$(call stage,eco)
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/eco/eco.odb FORCE
+	$(call stamp,flow/final.tcl $(FLOW_COMMON) $(BUILD_DIR)/eco/eco.def)
+
+$(BUILD_DIR)/final/final.odb: $(STAMPS)/final.sha
+	$(call stage,final)
+
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
 scan_swap: $(BUILD_DIR)/scan_swap/scan_swap.odb
 pdn: $(BUILD_DIR)/pdn/pdn.odb
 global_place: $(BUILD_DIR)/global_place/global_place.odb
 scan_stitch: $(BUILD_DIR)/scan_stitch/scan_stitch.odb
 detail_place: $(BUILD_DIR)/detail_place/detail_place.odb
+cts: $(BUILD_DIR)/cts/cts.odb
+route: $(BUILD_DIR)/route/route.odb
+eco: $(BUILD_DIR)/eco/eco.odb
+final: $(BUILD_DIR)/final/final.gds
 
-flow: detail_place
+flow: final
 	@cat $(LOGS)/*.time
+
+# GDS AND VIEWS
+
+GDS_TOOL := klayout -zz -r
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# The kit ships no layout of the SRAMs, which stay black boxes in the GDS.
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.odb flow/gds.py
+	DESIGN=$(DESIGN) DEF_FILE=$(BUILD_DIR)/final/final.def GDS_FILE=$@ LEF_FILES="$(LAYOUT_LEFS)" \
+	  CELL_GDS="$(CELL_GDS)" EMPTY_CELLS='fakeram.*' \
+	  $(call TIMED,gds) $(GDS_TOOL) flow/gds.py > $(LOGS)/gds.log 2>&1 || (tail -30 $(LOGS)/gds.log; exit 1)
+
+$(BUILD_DIR)/final/final.%.lib: $(BUILD_DIR)/final/final.odb flow/views.tcl
+	VIEW_CORNER=$* VIEW_MODE=func $(call TIMED,views_$*) $(ROUTER) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || (tail -30 $(LOGS)/views_$*.log; exit 1)
+
+$(BUILD_DIR)/final/final.shift.sdc: $(BUILD_DIR)/final/final.odb flow/views.tcl constraints/shift.sdc
+	VIEW_CORNER=slow VIEW_MODE=shift $(call TIMED,views_shift) $(ROUTER) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 \
+	  || (tail -30 $(LOGS)/views_shift.log; exit 1)
+
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_FILES := gds lef v slow.lib fast.lib slow.spef fast.spef func.sdc shift.sdc
+
+views: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/final/final.slow.lib $(BUILD_DIR)/final/final.fast.lib \
+       $(BUILD_DIR)/final/final.shift.sdc
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@for kind in $(HANDOFF_FILES); do cp $(BUILD_DIR)/final/final.$$kind $(HANDOFF)/$(DESIGN).$$kind || exit 1; done
+	@ls -l $(HANDOFF)
+
+# SIGN-OFF
+
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff: views
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
 # CHECKS
 
