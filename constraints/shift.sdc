@@ -49,14 +49,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # FUNCTIONAL PORTS
 
-set core_in [get_ports {core_rst_n pix_in_* str_rd_valid str_rd_data[*] str_wr_ready node_rd_valid node_rd_data[*]}]
+set core_in [get_ports {pix_in_* str_rd_valid str_rd_data[*] str_wr_ready node_rd_valid node_rd_data[*]}]
 set core_out [get_ports {pix_out_* str_rd_ready str_wr_valid str_wr_data[*] node_rd_ready}]
 set_input_delay {*}$outside -max 5000 $core_in
 set_input_delay {*}$outside -min 0 $core_in
 set_output_delay {*}$outside -max 5000 $core_out
 set_output_delay {*}$outside -min 0 $core_out
 
-set fabric_in [get_ports {fab_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set fabric_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set fabric_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
 set_input_delay {*}$fabric -max 5000 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
@@ -72,3 +72,16 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cloc
 # The two clock trees are not balanced against each other, and no chain crosses them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# RESETS
+
+set_input_delay {*}$outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
+
+# The resets are asserted asynchronously, and in shift mode they pass the
+# reset synchronizers straight to the flops, so the ports only need a bounded
+# delay to every flop they reach.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# The tester holds both resets inactive while it shifts, so no release is
+# timed against a shift edge.
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

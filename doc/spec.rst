@@ -350,8 +350,12 @@ Floorplan
 ---------
 
 The core area is the cell area after scan plus the macro area of 5,297 um2,
-divided by 0.53, in a 3:2 outline with the long side east-west. At the
-planned 8,000 um2 of cells this is about 25,100 um2, 194 x 129 um.
+divided by 0.53, in a 3:2 outline with the long side east-west. The plan's
+8,000 um2 of cells would have given 194 x 129 um. The synthesized netlist at
+``INC_DEPTH = 8`` has 11,032 um2 of cells, and the scan swap adds 1,551 um2,
+so the core is 225.0 x 150.1 um (33,772 um2) and the die 229.3 x 154.4 um
+with a 2.16 um margin. Taps, hold buffers, the clock tree and repair bring
+the placed utilization to 56%.
 
 ::
 
@@ -384,7 +388,9 @@ u_planes/u_row[0..2]       fakeram7_128x64   16.72 x 21.6   R0, pins west
   their pins outward, between the pixel input and the apply.
 - Macros are never rotated, because their M4 pins only work horizontally.
   Each pin edge has a channel for about five hold buffers an input. Signals
-  cross the macros on M5 to M7.
+  cross the macros on M5 to M7. The three node rows stand 1.08 um apart,
+  because abutted rows left two spacing faults at their bottom pins.
+- Every port that switches has a buffer beside its pin.
 - Signals route on M1 to M7. The grid runs from the M1 rails to M8 and M9
   straps, fed at bump points on M9.
 
@@ -396,7 +402,12 @@ trunk to the centre of its sinks, within 350 ps of insertion delay and 80 ps
 of skew at the slow corner. Port budgets count from the mean clock arrival, so
 the port registers on all four edges hang on branches balanced to the mean,
 within 30 ps, behind at most one gate. The far leaves of the tree are internal
-registers near the node rows and the write buffer.
+registers near the node rows and the write buffer. Clock nets above the
+leaves route on M6 and M7. The SRAM clock pins are taken off the net while
+the tree is built and then fed from the ungated tree at the register mean.
+The scan chains are reordered after the tree so that the flops of one clock
+leaf follow each other, which keeps most scan paths from needing hold
+buffers.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -405,8 +416,10 @@ The setup uncertainty is 3% of the period, 28.2 ps, which leaves 913 ps for a
 register-to-register path, and 5% OCV derates both clock and data. The port
 budgets (375 ps on the pixel edges, 470 ps on the north edges, 1.8 ns on the
 bus) leave at least 440 ps inside the block for the first or last stage, so
-every port is registered at its edge. Only ``str_wr_ready`` passes a few
-gates, into the drain's next state, before its flop.
+every port is registered at its edge and every output comes from a flop. A
+few control inputs pass some gates before their flop: the AHB address-phase
+decode and the qualifiers on ``str_rd_valid``, ``node_rd_valid`` and
+``str_wr_ready``.
 
 IR drop budget
 ~~~~~~~~~~~~~~
