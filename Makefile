@@ -1,8 +1,27 @@
-.PHONY: all ci
+.PHONY: all ci ci-function ci-checks signoff
 
-all: flow
+all: views
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
+include tools/eqcheck.mk
 
-ci: flow-ci signoff-early bench
+# CONTINUOUS INTEGRATION
+
+# Sign-off's function checks, the flow through global placement with its own
+# stops, equivalence of that netlist with the RTL, sign-off's early checks on
+# the placed DEF, and the floorplan, scan and reset rules with their bad cases.
+ci: ci-function flow-ci detail_place eqcheck signoff-early ci-checks
+
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+ci-checks: check-floorplan check-gated check-vt check-reset-x check-bad
+
+# SIGN-OFF
+
+# Every level from the committed files to GDS, then the sign-off command and
+# the project's own checks. -k lets each run report even after a miss.
+signoff:
+	$(MAKE) -k signoff-run checks check-clock check-scan check-power

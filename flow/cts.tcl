@@ -188,12 +188,14 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   # The scan output follows the new last flop. The buffers that lead from the
   # old last QN to the port alone move over with their first input; where the
   # port's net serves other loads too, they keep it under a new name and a
-  # buffer of its own drives the port.
+  # buffer of its own drives the port. The walk stops at an inverter, because
+  # an inverter pair split here left scan_out[4] inverted against the chain
+  # list.
   set net [$block findNet "scan_out\[$chain\]"]
   set input ""
   while { 1 } {
     set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } { break }
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } { break }
     if { [llength [$net getITerms]] + [llength [$net getBTerms]] != 2 } { break }
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]

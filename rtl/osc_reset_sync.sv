@@ -8,6 +8,7 @@ module osc_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic bypass;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +20,15 @@ module osc_reset_sync (
     end
   end
 
-  // Scan test drives the reset straight from the port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan test drives the reset straight from the port. The bypass gate is a
+  // kit cell so that synthesis cannot merge the port into the select logic,
+  // where functional mode's case analysis on test_mode would no longer cut it.
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A(test_mode),
+    .B(rst_n_in),
+    .Y(bypass)
+  );
+
+  assign rst_n_out = bypass | (!test_mode & stage2);
 
 endmodule
