@@ -25,7 +25,7 @@ POWER_DIR ?= $(BUILD_DIR)/power
 POWER_REPORTS ?= $(POWER_DIR)/workload.rpt $(POWER_DIR)/rate60.rpt $(POWER_DIR)/idle.rpt
 
 RESET_X_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv \
-                  tb/cells/ICGx1_ASAP7_75t_L.sv
+                  tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv
 RESET_X_CELLS := $(CHECK_DIR)/cells/asap7_R.v $(CHECK_DIR)/cells/asap7_L.v $(CHECK_DIR)/cells/asap7_SL.v
 RESET_X_RTL ?= $(sort $(wildcard rtl/*.sv))
 
@@ -87,7 +87,7 @@ check-vt:
 # The kit's cell models name the regular-threshold cells only: the copies for the
 # other flavours are made at run time, outside the repository.
 $(RESET_X_CELLS) &: checks/cell_models.py
-	python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(CHECK_DIR)/cells ICGx1_ASAP7_75t_L
+	python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(CHECK_DIR)/cells ICGx1_ASAP7_75t_L AND2x2_ASAP7_75t_L
 
 RESET_X_SIM = $(CHECK_SIM) --top reset_x_tb --seed 1
 RESET_X_NETLIST_FILES = -nospecify $(RESET_X_MODELS) $(RESET_X_CELLS) $(RESET_X_NETLIST) checks/reset_x_tb.sv
@@ -138,3 +138,42 @@ check-bad-clock:
 	$(call bad_input,bad_clock_tree,$(CLOCK_DEF))
 	$(call expect_miss,bad_clock_tree,DESIGN_FILE=$(CHECK_DIR)/bad_clock_tree.def CORNER=slow \
 	  $(CHECK_OPENROAD) checks/clock_tree.tcl)
+
+# SCAN SHIFT
+
+# The final netlist is checked by default. The stitched netlist after detailed
+# placement is written from its DEF and checked when SCAN_STAGES names it.
+SCAN_STAGES ?= final
+SCAN_DIR ?= $(CHECK_DIR)/scan
+SCAN_NETLIST_final ?= $(BUILD_DIR)/final/final.v
+SCAN_CHAINS_final ?= $(BUILD_DIR)/cts/chains.txt
+SCAN_NETLIST_detail_place ?= $(SCAN_DIR)/detail_place.v
+SCAN_CHAINS_detail_place ?= $(BUILD_DIR)/scan_stitch/chains.txt
+
+SCAN_SIM = timeout 600 $(CHECK_SIM) --top scan_shift_tb --seed 1
+
+# Netlist, chain list and work folder of one run
+scan_shift = (mkdir -p $(3) && python3 checks/scan_chains.py $(2) $(3)/scan_chains.svh && \
+  $(SCAN_SIM) -nospecify +incdir+$(3) $(RESET_X_MODELS) $(RESET_X_CELLS) $(1) checks/scan_shift_tb.sv)
+
+.PHONY: check-scan check-bad-scan
+
+check-scan: $(addprefix check-scan-,$(SCAN_STAGES))
+
+check-scan-%: $(RESET_X_CELLS)
+	$(call check,scan_shift.$*,$(call scan_shift,$(SCAN_NETLIST_$*),$(SCAN_CHAINS_$*),$(SCAN_DIR)/$*))
+
+check-scan-detail_place: $(SCAN_NETLIST_detail_place)
+
+$(SCAN_DIR)/detail_place.v: $(BUILD_DIR)/detail_place/detail_place.def
+	@mkdir -p $(SCAN_DIR)
+	@printf 'source checks/design.tcl\nload_design %s\nwrite_verilog %s\n' $< $@ | \
+	  $(CHECK_OPENROAD) /dev/stdin > $(SCAN_DIR)/detail_place.write.log 2>&1 \
+	  || (tail -n 5 $(SCAN_DIR)/detail_place.write.log; rm -f $@; exit 1)
+
+# Chain 3 skips one flop in a copy of the final netlist, and its row must fail.
+check-bad-scan: $(RESET_X_CELLS)
+	@mkdir -p $(SCAN_DIR)
+	@python3 tests/cases/bad_scan_skip.py $(SCAN_NETLIST_final) $(SCAN_CHAINS_final) $(SCAN_DIR)/bad_scan_skip.v
+	$(call expect_miss,bad_scan_skip,$(call scan_shift,$(SCAN_DIR)/bad_scan_skip.v,$(SCAN_CHAINS_final),$(SCAN_DIR)/bad_scan_skip))
+	@grep -E '^ +3 ' $(CHECK_DIR)/bad_scan_skip.log | grep -q 'FAIL$$' || (echo "bad_scan_skip: chain 3 did not fail"; exit 1)

@@ -23,7 +23,7 @@ export PLATFORM_DIR BUILD_DIR
 # SIMULATION BUILD
 
 POWER_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv \
-                tb/cells/ICGx1_ASAP7_75t_L.sv
+                tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv
 POWER_CELLS := $(POWER_SIM_DIR)/cells/asap7_R.v $(POWER_SIM_DIR)/cells/asap7_L.v $(POWER_SIM_DIR)/cells/asap7_SL.v
 POWER_BENCH := model/osc_ref_arith_pkg.sv model/osc_ref_codec_pkg.sv model/osc_ref_model_pkg.sv \
                tb/osc_tb_patterns_pkg.sv tb/spittal_osc_tb.sv
@@ -43,7 +43,7 @@ $(POWER_SIM_DIR)/detail_place.v: $(BUILD_DIR)/detail_place/detail_place.def tool
 	  > $(POWER_SIM_DIR)/netlist.log 2>&1 || (tail -20 $(POWER_SIM_DIR)/netlist.log; exit 1)
 
 $(POWER_CELLS) &: checks/cell_models.py tools/power/slim_cells.py
-	python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(POWER_SIM_DIR)/kit ICGx1_ASAP7_75t_L
+	python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(POWER_SIM_DIR)/kit ICGx1_ASAP7_75t_L AND2x2_ASAP7_75t_L
 	python3 tools/power/slim_cells.py $(POWER_SIM_DIR)/kit $(POWER_SIM_DIR)/cells
 
 $(POWER_SIM): $(POWER_NETLIST) $(POWER_CELLS) $(POWER_MODELS) $(POWER_BENCH) tools/power/saif_main.cpp
