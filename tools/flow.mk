@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: FORCE synth floorplan scan_swap pdn global_place scan_stitch detail_place cts route eco final \
-        views signoff flow flow-ci flow-cases signoff-early flow-clean
+        views signoff-run flow flow-ci flow-cases signoff-early flow-clean
 
 # SYNTHESIS
 
@@ -167,14 +167,15 @@ views: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/final/final.slow.lib $(BUILD_DI
 
 SIGNOFF_OUT ?= build/signoff/full
 
-signoff: views
+signoff-run: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
 # CHECKS
 
 # Constraints and taps of the placed design against the limits, before routing.
 signoff-early: global_place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place/global_place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place/global_place.def \
+	  --out build/signoff/early
 
 # Each case must stop its stage with the named message.
 CASE_DIR := $(BUILD_DIR)/cases
