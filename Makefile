@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/eqcheck.mk
+include tools/power.mk
 
 # CONTINUOUS INTEGRATION
 
@@ -24,4 +25,7 @@ ci-checks: check-floorplan check-gated check-vt check-reset-x check-bad
 # Every level from the committed files to GDS, then the sign-off command and
 # the project's own checks. -k lets each run report even after a miss.
 signoff:
-	$(MAKE) -k signoff-run checks check-clock check-scan check-power
+	$(MAKE) -k signoff-run checks check-clock check-scan power \
+	  VT_STAGE=final CLOCK_STAGE=final RESET_X_NETLIST=$(BUILD_DIR)/final/final.v \
+	  FLOORPLAN_STAGES="global_place detail_place final" \
+	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef
