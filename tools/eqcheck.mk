@@ -6,15 +6,16 @@ EQCHECK_BAD_BUDGET ?= 300
 # every run works in the real folder behind it.
 EQCHECK_ROOT = $(shell readlink -f $(BUILD_DIR))/eqcheck
 
-# Same slow-corner views as synthesis and layout. The macros and the clock gate
-# stay boxes in the reference.
+# Same slow-corner views as synthesis and layout. The macros, the clock gate
+# and the reset bypass gate stay boxes in the reference.
 EQCHECK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQCHECK_BOX_LIBS := $(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(EQCHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(EQCHECK_LIB_DIR)/$(macro).lib)
 EQCHECK_LIBS := $(foreach flavour,LVT RVT SLVT, \
     $(EQCHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
     $(foreach group,AO OA SIMPLE,$(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
-  $(EQCHECK_BOX_LIBS)
+  $(filter-out %SIMPLE_LVT_SS_nldm_211120.lib.gz,$(EQCHECK_BOX_LIBS))
 
 .PHONY: eqcheck eqcheck-placed eqcheck-bad
 
