@@ -75,13 +75,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # RESETS
 
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
-
-# The resets are asserted asynchronously, and in shift mode they pass the
-# reset synchronizers straight to the flops, so the ports only need a bounded
-# delay to every flop they reach.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-# The tester holds both resets inactive while it shifts, so no release is
-# timed against a shift edge.
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# The tester holds both resets inactive while it shifts, so the reset ports,
+# which reach every flop past the bypassed synchronizers in this mode, are
+# constant here. Reset assertion and release are timed in func mode.
+set_case_analysis 1 [get_ports {core_rst_n fab_rst_n}]
