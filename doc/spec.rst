@@ -440,3 +440,12 @@ encoder's spare pending word per context. ``INC_DEPTH`` is therefore set to 8,
 the smallest accepted depth and the nearest to the requirement's 50,000, and
 the planned size of the block is the measured one, about 68,000 cells as
 placed. Nothing is padded or cut to reach a figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb62e3c, the change that kept the reset bypass
+apart from the synchronizer. From there on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
+The outline at freeze is 229.6 x 154.4 um (35,452 um2).
+
