@@ -6,8 +6,10 @@ the activity of three testbench runs on the routed netlist (finding R5). The
 netlist is an intermediate routed one of the back-end work, 71,375 cells,
 written before run r1. It has the same synthesis netlist, the same 350 clock
 gates and 21,275 flops as r1, and about 500 fewer buffers. ``make power``
-repeats the steps on the current final netlist in about 45 minutes; that has
-not been run on r2.
+repeats the steps on the current final netlist in about 45 minutes. On r2 it
+had written two of the three reports when this record was made: 26.668 mW
+at full load and 14.322 mW at 60 Hz (53.7%), standard cells only. The idle
+report of r2 was not finished, so the r2 ratios are not complete.
 
 Each run was simulated on the netlist with the kit's cell models, passed
 with BENCH PASS, and was then run again to record SAIF over its video window
