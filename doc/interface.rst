@@ -59,7 +59,7 @@ high. The sender holds valid and data until then. Every ready and valid that
 the slice drives comes straight from a flop. ``str_wr_ready`` feeds the next
 state of ``str_wr_valid`` and the drain's clock-gate enables through a few
 gates. A word already offered on ``str_wr`` stays offered until taken, also
-after a write overflow.
+after the write stream is abandoned.
 
 Node words carry, per color ``c``, bits ``[16c+9:16c]`` as the Q1.9 gain and
 ``[16c+15:16c+10]`` as the signed offset.
@@ -81,7 +81,7 @@ Offset  Name               Type  Reset         Fields
 0x0004  CTRL               RW    0             [0] comp_en, [1] dec_en, [2] plane_en,
                                                [3] upd_all, [4] upd_once
 0x0008  FRAME_LINES        RW    4320          [12:0] active lines a frame
-0x000C  STATUS             W1C   0             [0] underflow, [1] wr_overflow,
+0x000C  STATUS             W1C   0             [0] underflow, [1] wr_abort,
                                                [2] hdr_error, [3] node_late,
                                                [4] table_timeout, [5] zone_row
 0x0010  IRQ_EN             RW    0             [5:0] one enable per STATUS bit
@@ -163,21 +163,28 @@ sets the same bit
 Decoder prefetch refill and a DMA write on        The refill wins, the DMA word waits (``str_rd_ready``
 the read buffer                                   low).
 Node-row load and a node read                     They use different macros by construction.
+CTRL write that clears ``plane_en`` while the     Words taken up to the cycle in which the core accepts
+node DMA is offering words                        the write are dropped with the rows.
+Header error while the encoder is in an update    The stream is abandoned in the next cycle. Words
+frame                                             already sent stay sent.
 ================================================  ====================================================
 
 Resets
 ------
 
-Either reset is asserted asynchronously and must stay low for at least three
-fabric cycles (12 ns). It is released through a synchronizer of its own
-domain, and the logic leaves reset on the second rising edge of its clock
-after the port rises.
+Either reset port may fall and rise at any time and must stay low for at
+least three fabric cycles (12 ns). Both clocks must run while it is low. Each
+edge passes a two-flop synchronizer of its own domain, so the logic enters
+reset on the second rising edge of its clock after the port falls and leaves
+it on the second rising edge after the port rises. Until it enters reset the
+logic works on, and its ports may still take and give transfers.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- Every core register returns to its reset value. The aging tables and node
-  rows keep their contents, and node rows are loaded again from row 0.
+- Every core register returns to its reset value. The aging tables keep their
+  contents. The node rows are dropped and ``node_rd_ready`` stays low until
+  firmware has restarted the node DMA at row 0 and set ``CTRL.plane_en``.
 - ``str_rd_ready``, ``node_rd_ready``, ``str_wr_valid`` and ``pix_out_valid``
   are low while the core is in reset. Pixels offered during the reset are
   dropped. The stress FIFO, the read and write buffers and the codec state are
@@ -223,16 +230,22 @@ underflow           gain. ``STATUS.underflow`` is set and ``UNDERFLOW_COUNT`` co
                     without its increment. While entries are owed, each later pixel of
                     the line also underflows, because the FIFO head always belongs to
                     the oldest pixel. The line's blanking clears the debt.
-Write overflow      A slot is needed while all 256 are in use. ``STATUS.wr_overflow``
-                    is set, the write buffer is emptied and the encoder sends nothing
-                    more until the first pixel of the next update frame. The frame's
-                    write stream is bad and firmware must discard it.
+Write overflow      A slot is needed while all 256 are in use. The write stream is
+                    abandoned.
 Header mismatch     The marker or line index of a line header is wrong.
                     ``STATUS.hdr_error`` is set and the decoder stops with
                     ``DEC_STATUS[17]`` set. Pixels then underflow until
-                    ``DEC_RESTART``.
-Node row late       A line begins before its two node rows are loaded.
-                    ``STATUS.node_late`` is set.
+                    ``DEC_RESTART``. In an update frame, or when an update frame
+                    starts while the decoder is stopped, the write stream is
+                    abandoned.
+Write stream        ``STATUS.wr_abort`` is set, the write buffer is emptied and the
+abandoned           encoder sends nothing more until the first pixel of the next
+                    update frame. The frame's write stream is bad, and firmware
+                    discards it and keeps the previous one. A stream is good only if
+                    ``wr_abort`` stayed clear from the frame's first pixel until its
+                    last word was taken.
+Node row late       A line begins before its two node rows are loaded, while
+                    ``CTRL.plane_en`` is 1. ``STATUS.node_late`` is set.
 Table timeout       An aging-table access found no idle cycle in 4,096 core cycles.
                     The access ends with ERROR and ``STATUS.table_timeout`` is set.
 ==================  =================================================================
@@ -250,8 +263,15 @@ Memory DMA requirements
 - After ``DEC_RESTART`` the DMA offers the frame's first word no earlier than
   the second cycle after the core accepts the write. Words taken up to then
   are dropped.
-- ``str_wr_ready`` may stay low for at most 68 consecutive cycles at the worst
-  write-buffer occupancy (``doc/spec.rst``, write stall tolerance).
+- ``str_wr_ready`` is held to a credit. A count rises by 7 in each cycle in
+  which ``str_wr_ready`` is low and falls by 2, down to 0, in each cycle in
+  which it is high, and it must never exceed 476. One stall may therefore last
+  68 cycles, and the count returns to 0 after 238 cycles of ready. This covers
+  the worst write-buffer occupancy (``doc/spec.rst``, write stall tolerance).
 - ``node_rd_*`` carries node rows in order, 121 words each, restarting at row
   0 after the frame's last row. Rows 0 and 1 must be loaded in vertical
   blanking, 242 words, before the frame's first pixel.
+- The node stream carries no position. To start it, or to realign it after a
+  core reset or after ``CTRL.plane_en`` was cleared, firmware restarts the node
+  DMA at row 0 while ``plane_en`` is 0 and then sets ``plane_en`` in vertical
+  blanking. ``node_rd_ready`` stays low while ``plane_en`` is 0.

@@ -110,6 +110,16 @@ stage 4, and the macro of row ``R - 1`` is free at the end of the frame. Rows
 enters. Otherwise ``STATUS.node_late`` is set and the pixel uses whatever the
 macros hold.
 
+A node word carries no position, so the loader can only count words. While
+``CTRL.plane_en`` is 0 the loader takes no word, the three rows are empty and
+the row state is as after reset. When ``plane_en`` rises the loader starts at
+row 0 in the first macro, and the first pixel after it is taken as line 0.
+Firmware therefore restarts the node DMA at row 0 and then sets ``plane_en``
+in vertical blanking, early enough for rows 0 and 1 to load. ``CTRL`` resets
+to 0, so a core reset leaves the loader waiting for that sequence instead of
+taking the rest of a row that the DMA was sending. ``STATUS.node_late`` is
+raised only while ``plane_en`` is 1.
+
 Apply
 -----
 
@@ -259,7 +269,10 @@ The decoder checks the marker and the line index of each header against its
 own line counter (0 after reset or restart, wrapping at ``FRAME_LINES``),
 which advances on each matching header. Bits above 29 are not checked. On a
 mismatch it sets ``STATUS.hdr_error`` and stops, and ``DEC_STATUS[12:0]``
-keeps the expected index. ``DEC_RESTART`` clears the
+keeps the expected index. The pixels after that underflow and their entries
+never reach the encoder, so in an update frame the encoder abandons the
+frame's write stream as on an overflow (``STATUS.wr_abort``). It does the same
+at the start of an update frame while the decoder is still stopped. ``DEC_RESTART`` clears the
 read buffer, the prefetch, the contexts and the FIFO and resumes at line 0.
 Firmware writes it in vertical blanking, with the memory DMA restarted at the
 frame's first word. While ``CTRL.dec_en`` is 0 the decoder takes nothing from
@@ -305,10 +318,18 @@ the slots in order on ``str_wr_*`` as soon as each is filled.
 
 Write stall tolerance. A substream can hold the head slot for up to 512
 cycles, when it codes one bit a sample, while the other seven run raw and fill
-slots behind it. That state holds at most 226 of the 256 slots, and the seven
-raw substreams fill 0.44 words a cycle, so ``str_wr_ready`` may stay low for
-at most 68 consecutive cycles at that occupancy. The interface requires this
-of the DMA. A buffer that is full when a slot must be reserved is an overflow.
+slots behind it. That state holds at most 226 of the 256 slots, which leaves
+30 slots of margin. The seven raw substreams reserve 7/16 of a slot a cycle
+and their words take the buffer's single port for as many cycles, so the drain
+reads at most 9/16 of a word a cycle and gains only 2/16 a cycle on the
+writers. In units of 1/16 slot, a cycle with ``str_wr_ready`` low therefore
+uses 7 of the 480 units of margin and a cycle with it high returns 2. The
+interface states this as a credit of 476 units (68 cycles of 7), so a single
+stall may last 68 cycles and the credit is whole again after 238 ready
+cycles. A limit on consecutive cycles alone is not enough: after a 68-cycle
+stall and 100 ready cycles the buffer holds about 244 slots, and a second
+68-cycle stall overflows it. A buffer that is full when a slot must be
+reserved is an overflow.
 
 Clocks, resets and modes
 ------------------------
@@ -320,9 +341,11 @@ core_clk   core_clk  1.0625 GHz                     southwest corner
 fab_clk    fab_clk   250 MHz, asynchronous          south edge, by AHB
 =========  ========  =============================  ======================
 
-Each reset is asserted asynchronously and released through a reset
-synchronizer in its own domain. The flops behind it use synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. Control registers are
+Each reset port is asynchronous and is taken through a two-flop reset
+synchronizer in its own domain, for assertion as well as release. The flops
+behind it use synchronous reset, because no ASAP7 scan flop has an
+asynchronous one, so both edges of the internal reset must come from a clock
+edge and are timed as ordinary paths. Both clocks run while a reset is low. Control registers are
 reset and datapath registers are not. The only crossing is the bus bridge,
 described with the registers.
 
@@ -448,4 +471,10 @@ The RTL is frozen at commit eb62e3c, the change that kept the reset bypass
 apart from the synchronizer. From there on an RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message.
 The outline at freeze is 229.6 x 154.4 um (35,452 um2).
+
+Three findings of the second reading (``doc/design_review.rst``, R8 to R10)
+changed the RTL after freeze: the encoder abandons the write stream on a
+header error, the node loader waits for ``CTRL.plane_en``, and each reset
+synchronizer takes assertion as well as release. The ports and the
+outline did not change.
 

@@ -3,7 +3,7 @@ module osc_enc_emitter (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         clear,            // cycle after an overflow
+  input  logic         clear,            // cycle after an abort
 
   // STAGE K, residual from the delay
   input  logic         sk_valid,

@@ -37,6 +37,8 @@ module osc_planes (
   logic        stage4_clk;
   logic        active;
   logic        active_next;
+  logic        rows_rst_n;                 // loader and rows, held while the planes are off
+  logic        plane_seen;                 // plane_en of the previous cycle
 
   // loader
   logic        ready;                      // node_rd_ready, for use inside
@@ -140,10 +142,24 @@ module osc_planes (
 
   osc_clock_gate u_unit_gate (
     .clk    (clk),
-    .en     (active | s0_valid | port_seen | ~rst_n),
+    .en     (active | s0_valid | port_seen | ~rst_n | (plane_en ^ plane_seen)),
     .test_en(test_mode),
     .gclk   (unit_clk)
   );
+
+  // LOADER ENABLE
+  // The node stream has no marker, so it can only be realigned from outside. While plane_en is low
+  // the loader takes nothing and the rows are emptied, and loading starts again at row 0 when it rises.
+  // A change of plane_en runs the unit clock for one cycle, so the hold acts on a stopped unit too.
+  assign rows_rst_n = rst_n & plane_en;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plane_seen <= 1'b0;
+    end else begin
+      plane_seen <= plane_en;
+    end
+  end
 
   // LOADER PORT
   // Ready comes from a flop and the port pins feed flops only, so a word taken at an edge is known one
@@ -152,7 +168,7 @@ module osc_planes (
   // register. The port flops sit on the free clock, because the north output budget leaves no room for
   // a gate's insertion delay, and node_rd_ready only changes while the unit clock runs.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rows_rst_n) begin
       node_rd_ready <= 1'b0;
       port_seen     <= 1'b0;
     end else begin
@@ -162,7 +178,7 @@ module osc_planes (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
+    if (!rows_rst_n) begin
       ready      <= 1'b0;
       ready_last <= 1'b0;
       port_kept  <= 1'b0;
@@ -237,7 +253,7 @@ module osc_planes (
                     & (~skid_full_next | ~(read_next & (load_macro_next == top_next | load_macro_next == bottom_next)));
 
   always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
+    if (!rows_rst_n) begin
       load_macro      <= '0;
       filled          <= '{default: '0};
       release_pending <= '0;
@@ -273,7 +289,7 @@ module osc_planes (
   assign release_bottom = (release_top == 2'd2) ? 2'd0 : release_top + 2'd1;
 
   always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
+    if (!rows_rst_n) begin
       release_top <= '0;
       pixel_line  <= '0;
     end else if (line_end) begin
@@ -348,7 +364,7 @@ module osc_planes (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
+    if (!rows_rst_n) begin
       top           <= '0;
       top_select    <= 3'b001;
       bottom_select <= 3'b010;

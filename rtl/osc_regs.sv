@@ -35,7 +35,7 @@ module osc_regs #(
 
   // EVENTS AND STATUS
   input  logic                         ev_underflow,
-  input  logic                         ev_wr_overflow,
+  input  logic                         ev_wr_abort,
   input  logic                         ev_hdr_error,
   input  logic                         ev_node_late,
   input  logic                         ev_zone_row,
@@ -421,7 +421,7 @@ module osc_regs #(
 
   // STATUS
   // Write-one-to-clear, and a set in the same cycle wins.
-  assign status_set = {ev_zone_row, timeout_event, ev_node_late, ev_hdr_error, ev_wr_overflow, ev_underflow};
+  assign status_set = {ev_zone_row, timeout_event, ev_node_late, ev_hdr_error, ev_wr_abort, ev_underflow};
   assign status_clear = status_hit ? req_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin

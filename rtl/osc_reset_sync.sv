@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release on the second edge.
+// Reset synchronizer: both edges of the reset are taken on the second clock edge.
 module osc_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -6,19 +6,16 @@ module osc_reset_sync (
   output logic rst_n_out
 );
 
-  logic stage1;
-  logic stage2;
+  logic synced;
   logic bypass;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
+  // The flops behind this reset use it as a synchronous input, so assertion is
+  // synchronized as well as release and both edges are timed as ordinary paths.
+  osc_sync u_sync (
+    .clk(clk),
+    .d  (rst_n_in),
+    .q  (synced)
+  );
 
   // Scan test drives the reset straight from the port. The bypass gate is a
   // kit cell so that synthesis cannot merge the port into the select logic,
@@ -29,6 +26,6 @@ module osc_reset_sync (
     .Y(bypass)
   );
 
-  assign rst_n_out = bypass | (!test_mode & stage2);
+  assign rst_n_out = bypass | (!test_mode & synced);
 
 endmodule

@@ -12,7 +12,8 @@ module osc_stress_enc (
   output logic         str_wr_valid,
   output logic [127:0] str_wr_data,
   input  logic         str_wr_ready,
-  output logic         overflow
+  input  logic         dec_stopped,
+  output logic         abort
 );
 
   localparam int unsigned LastPixel = 1919;
@@ -91,7 +92,7 @@ module osc_stress_enc (
   end
 
   // FRAME AND LINE COUNTERS
-  logic        clear;                // one cycle after an overflow
+  logic        clear;                // one cycle after an abort
   logic        encoding;
   logic [10:0] in_x;
   logic [12:0] in_y;
@@ -108,7 +109,7 @@ module osc_stress_enc (
 
   assign s0_x = start_seen ? 11'd0 : in_x;
 
-  // A frame start in the cycle after an overflow still opens the new frame.
+  // A frame start in the cycle after an abort still opens the new frame.
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       encoding <= 1'b0;
@@ -453,13 +454,20 @@ module osc_stress_enc (
     end
   end
 
+  // ABORT
+  // A decoder stopped on a header error never sends the entries still owed to
+  // the encoder, so the frame's stream is abandoned as on an overflow.
+  logic stop_now;
+
+  assign stop_now = dec_stopped && encoding_now;
+
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
-      overflow <= 1'b0;
+      abort <= 1'b0;
       clear <= 1'b0;
     end else begin
-      overflow <= overflow_now && !clear;
-      clear <= overflow_now && !clear;
+      abort <= (overflow_now || stop_now) && !clear;
+      clear <= (overflow_now || stop_now) && !clear;
     end
   end
 
@@ -744,6 +752,7 @@ module osc_stress_enc (
                     || (emit_state != EmitIdle && emit_state != EmitLine)
                     || token_valid || pending_mask != 8'd0 || header_valid
                     || (slots_used != 9'd0 && !head_owned && drain_space)
-                    || read_pending || queue0_valid || str_wr_valid || overflow || clear;
+                    || read_pending || queue0_valid || str_wr_valid || abort || clear
+                    || (dec_stopped && encoding);
 
 endmodule

@@ -72,7 +72,7 @@ module spittal_osc #(
   logic [4*INC_DEPTH*10-1:0] inc_value;
   logic [4*INC_DEPTH*11-1:0] inc_slope;
   logic                      ev_underflow;
-  logic                      ev_wr_overflow;
+  logic                      ev_wr_abort;
   logic                      ev_hdr_error;
   logic                      ev_node_late;
   logic                      ev_zone_row;
@@ -248,7 +248,8 @@ module spittal_osc #(
     .str_wr_valid(str_wr_valid),
     .str_wr_data (str_wr_data),
     .str_wr_ready(str_wr_ready),
-    .overflow    (ev_wr_overflow)
+    .dec_stopped (dec_stopped),
+    .abort       (ev_wr_abort)
   );
 
   // GAIN AND OFFSET
@@ -333,7 +334,7 @@ module spittal_osc #(
     .inc_value     (inc_value),
     .inc_slope     (inc_slope),
     .ev_underflow  (ev_underflow),
-    .ev_wr_overflow(ev_wr_overflow),
+    .ev_wr_abort   (ev_wr_abort),
     .ev_hdr_error  (ev_hdr_error),
     .ev_node_late  (ev_node_late),
     .ev_zone_row   (ev_zone_row),
