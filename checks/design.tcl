@@ -46,10 +46,6 @@ proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-proc is_reset_sync {inst} {
-  return [regexp {^u_(core|fab)_rst[./]} [$inst getName]]
-}
-
 # Taps, fill and decap hold no logic and are left out of cell counts.
 proc is_logic_cell {inst} {
   set master [$inst getMaster]

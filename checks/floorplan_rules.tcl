@@ -313,7 +313,7 @@ run_check floorplan_rules 0 {
     set port [lindex [clock_source [$inst findITerm CLK]] 0]
     if { $port eq "" } { error "[$inst getName] is clocked by no port" }
     dict set domain $inst $port
-    if { ![is_reset_sync $inst] } { lappend flops $inst }
+    lappend flops $inst
   }
   if { $flops eq "" } { error "no flops found" }
 

@@ -45,11 +45,10 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops, $inverted of them with an inverter on Q"
 
-# Flops without a scan twin stay out of the chains: only the reset synchronizers,
-# whose flops need their asynchronous reset.
+# Every flop has a scan twin
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if { [string match DFF* $name] && ![string match {u_*_rst.stage*} [$inst getName]] } {
+  if { [string match DFF* $name] } {
     error "[$inst getName] ($name) has no scan twin"
   }
 }

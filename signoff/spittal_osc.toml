@@ -78,11 +78,11 @@ reason = "AHB-Lite signals that this slave does not need: each beat stands alone
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, released through a reset synchronizer in each domain"
+reason = "asynchronous reset ports, each taken on both edges by a two-flop synchronizer of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req_q", "u_regs.ack_q", "u_regs.core_irq_q", "u_zone.zone_toggle", "u_core_rst.stage2"]
+from = ["u_bridge.req_q", "u_regs.ack_q", "u_regs.core_irq_q", "u_zone.zone_toggle", "u_core_rst.u_sync.sync_q2"]
 reason = "bus request and acknowledge, interrupt, zone row toggle and the core reset state, each into an osc_sync of two flops"
 
 [[crossing]]
