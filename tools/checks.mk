@@ -18,6 +18,7 @@ START_DEF ?= $(BUILD_DIR)/scan_swap/scan_swap.def
 GATED_NETLIST ?= $(BUILD_DIR)/synth/synth.v
 VT_STAGE ?= detail_place
 RESET_X_NETLIST ?= $(BUILD_DIR)/synth/synth.v
+RESET_PATHS_STAGE ?= detail_place
 CLOCK_STAGE ?= cts
 CLOCK_SPEF_slow ?=
 CLOCK_SPEF_fast ?=
@@ -62,9 +63,9 @@ define bad_input
 endef
 
 .PHONY: checks check-floorplan check-gated check-vt check-reset-x check-reset-x-rtl check-reset-x-netlist \
-        check-clock check-power check-bad check-bad-clock
+        check-reset-paths check-clock check-power check-bad check-bad-clock
 
-checks: check-floorplan check-gated check-vt check-reset-x
+checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths
 
 # FLOORPLAN AND SCAN
 
@@ -100,6 +101,10 @@ check-reset-x-rtl:
 check-reset-x-netlist: $(RESET_X_CELLS)
 	$(call check,reset_x.netlist,$(RESET_X_SIM) $(RESET_X_NETLIST_FILES))
 
+check-reset-paths:
+	$(call check,reset_paths,DESIGN_FILE=$(BUILD_DIR)/$(RESET_PATHS_STAGE)/$(RESET_PATHS_STAGE).def \
+	  $(CHECK_OPENROAD) checks/reset_paths.tcl)
+
 # CLOCK TREE AND POWER
 
 CLOCK_DEF = $(BUILD_DIR)/$(CLOCK_STAGE)/$(CLOCK_STAGE).def
@@ -130,6 +135,8 @@ check-bad:
 	$(call expect_miss,bad_vt_share,DESIGN_FILE=$(CHECK_DIR)/bad_vt_share.def $(CHECK_OPENROAD) checks/vt_share.tcl)
 	$(call expect_miss,bad_reset_x,$(RESET_X_SIM) $(RESET_X_MODELS) $(filter-out rtl/osc_reset_sync.sv,$(RESET_X_RTL)) \
 	  tests/cases/bad_reset_x.sv checks/reset_x_tb.sv)
+	$(call bad_input,bad_reset_paths,$(BUILD_DIR)/detail_place/detail_place.def)
+	$(call expect_miss,bad_reset_paths,DESIGN_FILE=$(CHECK_DIR)/bad_reset_paths.def $(CHECK_OPENROAD) checks/reset_paths.tcl)
 	$(call expect_miss,bad_power_ratios,python3 checks/power_ratios.py tests/cases/bad_power_ratios.workload.rpt \
 	  tests/cases/bad_power_ratios.rate60.rpt tests/cases/bad_power_ratios.idle.rpt)
 
