@@ -18,7 +18,7 @@ ci: ci-function flow-ci detail_place eqcheck signoff-early ci-checks
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci-checks: check-floorplan check-gated check-vt check-reset-x check-bad
+ci-checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths check-bad
 
 # SIGN-OFF
 
@@ -26,6 +26,6 @@ ci-checks: check-floorplan check-gated check-vt check-reset-x check-bad
 # the project's own checks. -k lets each run report even after a miss.
 signoff:
 	$(MAKE) -k signoff-run checks check-clock check-scan power \
-	  VT_STAGE=final CLOCK_STAGE=final RESET_X_NETLIST=$(BUILD_DIR)/final/final.v \
+	  VT_STAGE=final CLOCK_STAGE=final RESET_X_NETLIST=$(BUILD_DIR)/final/final.v RESET_PATHS_STAGE=final \
 	  FLOORPLAN_STAGES="global_place detail_place final" \
 	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef
