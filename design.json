@@ -71,7 +71,12 @@
       "+test=underflow",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=tall"
+      "+test=tall",
+      "+test=header_abort",
+      "+test=node_reset",
+      "+test=plane_toggle",
+      "+test=stall_old_rule",
+      "+test=stall_credit"
     ]
   },
   "spec": "doc/spec.rst",

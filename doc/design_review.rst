@@ -95,3 +95,83 @@ the specification and is covered by a named testbench run or flow run.
        keeps its own model, checked against the LEF and Liberty pins.
      - Sign-off check ``macros`` compares the model's pins with the LEF
        and Liberty.
+
+Second reading
+--------------
+
+A second reading of the plan, after the first sign-off, worked four more cases
+through it. Each was first run as a test or check on the design as it then
+stood (RTL at eb62e3c, layout r2), and all four held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - A header error in an update frame stops the decoder, so the pixels
+       that follow underflow and their late entries never reach the
+       encoder. The write stream ends near the bad line with no flag that
+       marks it bad, and firmware could adopt it and lose the rest of the
+       frame's history.
+     - high
+     - While the decoder is stopped in an update frame the encoder abandons
+       the stream as on an overflow, and ``STATUS[1]`` is now ``wr_abort``
+       for both causes. An update frame that starts while the decoder is
+       stopped is abandoned at once. ``DEC_RESTART`` clears the owed
+       entries, and the abort clears the partial line.
+     - Bench run ``header_abort``: a line 3 header that says line 5 in an
+       8-line update frame, then an update frame with the decoder stopped,
+       then ``DEC_RESTART`` and a clean update frame. On eb62e3c it failed
+       (1,226 words of lines 0 to 2 sent, ``STATUS`` 0x25, no abort); it
+       passes after the fix (``STATUS`` 0x27, 1,181 words, the stopped
+       frame sends none, the clean frame all 3,283).
+   * - R9
+     - A core reset while the node DMA is in mid-row leaves the DMA offering
+       the rest of the old row, while the loader starts again at row 0. A
+       node word has no marker, so every later frame takes its gains and
+       offsets from the wrong nodes, with no error flagged.
+     - high
+     - The loader takes nothing while ``CTRL.plane_en`` is 0, which is its
+       reset value, and empties its rows. Firmware restarts the node DMA at
+       row 0 and then sets ``plane_en`` in vertical blanking. The interface
+       states the sequence.
+     - Bench runs ``node_reset`` (core reset with 50 of 121 words of a row
+       taken and the DMA left running) and ``plane_toggle`` (``plane_en``
+       cleared with the DMA stopped in mid-row). On eb62e3c both failed
+       with ``node_rd_ready`` high while ``plane_en`` was 0 and gains and
+       offsets wrong from line 0. Both pass after the fix.
+   * - R10
+     - The reset synchronizers asserted their output asynchronously, and
+       every flop behind them takes reset through its D input. An
+       assertion near a clock edge could leave port flops metastable and
+       reset some control flops a cycle before others. No timing check saw
+       it, because the path from the port through the flop's clear pin is
+       not timed by default.
+     - high
+     - Both edges of each reset are taken by a two-flop synchronizer of its
+       own domain, so the internal reset comes from a clock edge and is
+       timed as an ordinary path. The scan bypass is unchanged.
+     - Own check ``make check-reset-paths``: with timing through clear and
+       set pins switched on, a reset port may reach only its own
+       synchronizer's first stage. On r2 it found 3,322 endpoints past the
+       synchronizers. It fails on ``tests/cases/bad_reset_paths.tcl``.
+   * - R11
+     - The write-stall limit of 68 cycles covers a single stall. After it
+       the drain gains only 2/16 of a slot a cycle on the raw writers, so a
+       second 68-cycle stall 100 cycles later overflows the buffer although
+       the DMA kept to the stated limit.
+     - medium
+     - The interface holds ``str_wr_ready`` to a credit that rises by 7 in
+       each cycle low and falls by 2 in each cycle high, with a ceiling of
+       476, derived in the specification (stress codec, encoder).
+     - Bench runs ``stall_old_rule`` (68 low, 100 high, 68 low from the
+       worst word) and ``stall_credit`` (the DMA stalls as far as the credit
+       lets it, 68 cycles at the worst word). The first overflows on both
+       RTL versions, with a credit of 752, and is flagged; the second sends
+       all 1,728 words. The bench reaches about 219 slots, not the derived
+       worst case of 226.

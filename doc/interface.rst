@@ -174,10 +174,14 @@ Resets
 
 Either reset port may fall and rise at any time and must stay low for at
 least three fabric cycles (12 ns). Both clocks must run while it is low. Each
-edge passes a two-flop synchronizer of its own domain, so the logic enters
-reset on the second rising edge of its clock after the port falls and leaves
-it on the second rising edge after the port rises. Until it enters reset the
-logic works on, and its ports may still take and give transfers.
+edge passes a two-flop synchronizer of its own domain, so the internal
+reset is asserted on the second rising edge of its clock after the port falls
+and released on the second rising edge after the port rises. The registers
+take their reset values on the third edge after the port falls, and the
+third edge after it rises is the first working one. Until then the logic
+works on and its ports may still take and give transfers. A handshake on the
+third edge after the port falls completes on the port, and its word is lost
+inside with the rest of the state.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

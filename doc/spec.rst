@@ -271,9 +271,13 @@ which advances on each matching header. Bits above 29 are not checked. On a
 mismatch it sets ``STATUS.hdr_error`` and stops, and ``DEC_STATUS[12:0]``
 keeps the expected index. The pixels after that underflow and their entries
 never reach the encoder, so in an update frame the encoder abandons the
-frame's write stream as on an overflow (``STATUS.wr_abort``). It does the same
-at the start of an update frame while the decoder is still stopped. ``DEC_RESTART`` clears the
-read buffer, the prefetch, the contexts and the FIFO and resumes at line 0.
+frame's write stream as on an overflow (``STATUS.wr_abort``). The abort
+follows the stop by one cycle. The decoder runs up to 32 pixels ahead, so
+the end of the line before the bad header is cut too, and only a prefix of
+the stream is sent. An update frame that starts while the decoder is still
+stopped is abandoned at its first pixel and sends no word. ``DEC_RESTART``
+clears the read buffer, the prefetch, the contexts and the FIFO and resumes
+at line 0.
 Firmware writes it in vertical blanking, with the memory DMA restarted at the
 frame's first word. While ``CTRL.dec_en`` is 0 the decoder takes nothing from
 the read buffer, and the pixels use stress 0 without counting an underflow. The frame parity is not checked and is shown in

@@ -27,7 +27,7 @@ package osc_ref_model_pkg;
 
   // Status bits
   localparam int StatusUnderflow = 0;
-  localparam int StatusWrOverflow = 1;
+  localparam int StatusWrAbort = 1;
   localparam int StatusHdrError = 2;
   localparam int StatusNodeLate = 3;
   localparam int StatusTableTimeout = 4;
@@ -106,6 +106,7 @@ package osc_ref_model_pkg;
 
     word_t write_expected[$];
     logic write_enabled;
+    logic write_cut;           // the stream was abandoned, so only a prefix of write_expected may come
     osc_line_encoder encoder;
     stress_line_t new_image[MaxLines];
     int encoded_lines;
@@ -182,6 +183,7 @@ package osc_ref_model_pkg;
       restart_decoder();
       write_expected.delete();
       write_enabled = 1'b0;
+      write_cut = 1'b0;
       encoded_lines = 0;
       x = 0;
       y = 0;
@@ -501,6 +503,9 @@ package osc_ref_model_pkg;
       end
       if (sol || sof) begin
         decode_next_line();
+        if (update_frame && write_enabled && dec_stopped) begin
+          abandon_write();
+        end
       end
 
       for (int c = 0; c < 4; c++) begin
@@ -565,9 +570,16 @@ package osc_ref_model_pkg;
     endfunction
 
     function void overflow();
-      status[StatusWrOverflow] = 1'b1;
+      status[StatusWrAbort] = 1'b1;
       write_enabled = 1'b0;
       write_expected.delete();
+    endfunction
+
+    // A decoder stopped in an update frame ends its write stream somewhere in the lines already queued
+    function void abandon_write();
+      status[StatusWrAbort] = 1'b1;
+      write_enabled = 1'b0;
+      write_cut = 1'b1;
     endfunction
 
   endclass
