@@ -72,11 +72,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=tall",
-      "+test=header_abort",
-      "+test=node_reset",
-      "+test=plane_toggle",
-      "+test=stall_old_rule",
-      "+test=stall_credit"
+      "+test=header_abort"
     ]
   },
   "spec": "doc/spec.rst",

@@ -140,11 +140,12 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        reset value, and empties its rows. Firmware restarts the node DMA at
        row 0 and then sets ``plane_en`` in vertical blanking. The interface
        states the sequence.
-     - Bench runs ``node_reset`` (core reset with 50 of 121 words of a row
-       taken and the DMA left running) and ``plane_toggle`` (``plane_en``
-       cleared with the DMA stopped in mid-row). On eb62e3c both failed
-       with ``node_rd_ready`` high while ``plane_en`` was 0 and gains and
-       offsets wrong from line 0. Both pass after the fix.
+     - Second parts of the bench runs ``core_reset`` (core reset with 50
+       of 121 words of a row taken and the node DMA left running) and
+       ``extremes`` (``plane_en`` cleared with the DMA stopped in mid-row).
+       On eb62e3c both failed with ``node_rd_ready`` high while
+       ``plane_en`` was 0 and gains and offsets wrong from line 0. Both
+       pass after the fix.
    * - R10
      - The reset synchronizers asserted their output asynchronously, and
        every flop behind them takes reset through its D input. An
@@ -169,9 +170,9 @@ stood (RTL at eb62e3c, layout r2), and all four held.
      - The interface holds ``str_wr_ready`` to a credit that rises by 7 in
        each cycle low and falls by 2 in each cycle high, with a ceiling of
        476, derived in the specification (stress codec, encoder).
-     - Bench runs ``stall_old_rule`` (68 low, 100 high, 68 low from the
-       worst word) and ``stall_credit`` (the DMA stalls as far as the credit
-       lets it, 68 cycles at the worst word). The first overflows on both
-       RTL versions, with a credit of 752, and is flagged; the second sends
-       all 1,728 words. The bench reaches about 219 slots, not the derived
-       worst case of 226.
+     - Second and third parts of the bench run ``write_stall``: 68 low,
+       100 high and 68 low from the worst word, then a DMA that stalls as
+       far as the credit lets it, 68 cycles at the worst word. The first
+       overflows on both RTL versions, with a credit of 752, and is
+       flagged. The second sends all 1,728 words. The bench reaches about
+       219 slots, not the derived worst case of 226.
