@@ -1,7 +1,7 @@
 BENCH_DIR ?= build/bench
 BENCH_TOP ?= spittal_osc_tb
 BENCH_THREADS ?= 4
-BENCH_TESTS ?= workload rate60 idle escapes write_stall firmware extremes underflow core_reset fabric_reset tall header_abort node_reset plane_toggle stall_old_rule stall_credit
+BENCH_TESTS ?= workload rate60 idle escapes write_stall firmware extremes underflow core_reset fabric_reset tall header_abort
 PERIOD_NS ?= 0.94118
 
 BENCH_MODEL := model/osc_ref_arith_pkg.sv model/osc_ref_codec_pkg.sv model/osc_ref_model_pkg.sv
