@@ -166,9 +166,10 @@ views: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/final/final.slow.lib $(BUILD_DI
 # SIGN-OFF
 
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
 
 signoff-run: views
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # CHECKS
 
