@@ -181,7 +181,9 @@ take their reset values on the third edge after the port falls, and the
 third edge after it rises is the first working one. Until then the logic
 works on and its ports may still take and give transfers. A handshake on the
 third edge after the port falls completes on the port, and its word is lost
-inside with the rest of the state.
+inside with the rest of the state. At power-up the flops start in any state,
+so the ports mean nothing until the first reset has taken effect, and the
+blocks around the slice must ignore them until then.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
