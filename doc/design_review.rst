@@ -61,7 +61,8 @@ the specification and is covered by a named testbench run or flow run.
        about 69 cycles overflows the write buffer.
      - medium
      - The interface states a tolerance of 68 cycles at that occupancy as a
-       requirement on the DMA. Overflow has a defined outcome.
+       requirement on the DMA. Overflow has a defined outcome. R11 later
+       replaced the tolerance by a credit.
      - Testbench run ``test=write_stall``: ready low for 68 cycles at the
        worst occupancy that its image reaches passes, and 600 cycles shows
        the overflow outcome. Its image reaches about 219 slots, not 226, so
@@ -124,7 +125,7 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        for both causes. An update frame that starts while the decoder is
        stopped is abandoned at once. ``DEC_RESTART`` clears the owed
        entries, and the abort clears the partial line.
-     - Bench run ``header_abort``: a line 3 header that says line 5 in an
+     - Testbench run ``test=header_abort``: a line 3 header that says line 5 in an
        8-line update frame, then an update frame with the decoder stopped,
        then ``DEC_RESTART`` and a clean update frame. On eb62e3c it failed
        (1,226 words of lines 0 to 2 sent, ``STATUS`` 0x25, no abort); it
@@ -140,9 +141,9 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        reset value, and empties its rows. Firmware restarts the node DMA at
        row 0 and then sets ``plane_en`` in vertical blanking. The interface
        states the sequence.
-     - Second parts of the bench runs ``core_reset`` (core reset with 50
+     - Second parts of the testbench runs ``test=core_reset`` (core reset with 50
        of 121 words of a row taken and the node DMA left running) and
-       ``extremes`` (``plane_en`` cleared with the DMA stopped in mid-row).
+       ``test=extremes`` (``plane_en`` cleared with the DMA stopped in mid-row).
        On eb62e3c both failed with ``node_rd_ready`` high while
        ``plane_en`` was 0 and gains and offsets wrong from line 0. Both
        pass after the fix.
@@ -170,7 +171,7 @@ stood (RTL at eb62e3c, layout r2), and all four held.
      - The interface holds ``str_wr_ready`` to a credit that rises by 7 in
        each cycle low and falls by 2 in each cycle high, with a ceiling of
        476, derived in the specification (stress codec, encoder).
-     - Second and third parts of the bench run ``write_stall``: 68 low,
+     - Second and third parts of the testbench run ``test=write_stall``: 68 low,
        100 high and 68 low from the worst word, then a DMA that stalls as
        far as the credit lets it, 68 cycles at the worst word. The first
        overflows on both RTL versions, with a credit of 752, and is

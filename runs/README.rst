@@ -13,11 +13,16 @@ r1     f74738c   final, GDS        +28.4     0      +4.9 (FF)    0         0    
 s1     27123e7   sign-off, full    +42.9     0      +1.8 (FF)    0         0      13,392    71,859  ``05-first-signoff.rst``
 r2     b042281   final, GDS        +20.2     0      +5.1 (FF)    0         0      13,458    72,938  ``06-second-signoff.rst``
 s3     0ce0c55   sign-off, full    +27.0     0      +4.0 (FF)    0         0      13,458    72,938  ``06-second-signoff.rst``
+r3     4bfb7ee   final, GDS        +7.0      0      +5.1 (FF)    0         0      13,417    72,218  ``08-second-reading.rst``
+s4     6856d4c   sign-off, full    +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``08-second-reading.rst``
+s5     928084b   sign-off, full    +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``08-second-reading.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
 same routed database, r1 with the flow's own extraction and s1 with the
-sign-off command's, and so do r2 and s3. s3 gave SIGNOFF PASS.
+sign-off command's, and so do r2 and s3, and r3 with s4 and s5. s3 gave
+SIGNOFF PASS on the RTL frozen at eb62e3c. s4 failed its gate-level runs on
+a bench fault, and s5 ran after the fix.
 
 The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 spittal_osc,bench_latency_cycles,12
 spittal_osc,bench_line_cycles,1920
-spittal_osc,bench_video_end_ns,18551
-spittal_osc,bench_video_start_ns,3172
-spittal_osc,cell_area_um2,13457.5
+spittal_osc,bench_video_end_ns,18556
+spittal_osc,bench_video_start_ns,3176
+spittal_osc,cell_area_um2,13416.8
 spittal_osc,core_area_um2,33812.1
 spittal_osc,die_area_um2,35452.3
-spittal_osc,excepted_endpoints,9310
+spittal_osc,excepted_endpoints,9306
 spittal_osc,exceptions,15
-spittal_osc,hold_slack_ns,0.004013
+spittal_osc,hold_slack_ns,0.003153
 spittal_osc,max_delays_ns,0.941
 spittal_osc,period_ns,0.94118
-spittal_osc,power_mw,61.3959
-spittal_osc,setup_slack_ns,0.026987
-spittal_osc,synth_cells,65148
-spittal_osc,timed_endpoints,87569
-spittal_osc,wire_length_um,523420
+spittal_osc,power_mw,60.9297
+spittal_osc,setup_slack_ns,0.022012
+spittal_osc,synth_cells,65115
+spittal_osc,timed_endpoints,87579
+spittal_osc,wire_length_um,519066
