@@ -13,6 +13,25 @@ out_dir = pathlib.Path(sys.argv[2])
 out_dir.mkdir(parents=True, exist_ok=True)
 
 
+# The simulator updates a flop's state table at once, like a blocking
+# assignment, so another process could sample the new value at the same edge.
+# Each table becomes a clocked process with a nonblocking update instead.
+FLOPS = {
+    "altos_dff": ("posedge {1}", "{2}"),
+    "altos_dff_r": ("posedge {1} or posedge {3}", "{3} ? 1'b0 : {2}"),
+    "altos_dff_s": ("posedge {1} or posedge {3}", "{3} ? 1'b1 : {2}"),
+    "altos_dff_sr_0": ("posedge {1} or posedge {3} or posedge {4}", "{4} ? 1'b0 : {3} ? 1'b1 : {2}"),
+    "altos_dff_sr_1": ("posedge {1} or posedge {3} or posedge {4}", "{3} ? 1'b1 : {4} ? 1'b0 : {2}"),
+}
+
+
+def clocked(match):
+    events, value = FLOPS[match.group(1)]
+    q, _, *inputs = [name.strip() for name in match.group(2).split(",")]
+    return (f"\treg {q}_state;\n\talways @({events.format(q, *inputs)}) {q}_state <= {value.format(q, *inputs)};\n"
+            f"\tassign {q} = {q}_state;\n")
+
+
 def slim(block):
     if not block.startswith("module") or "(" not in block.split("\n")[0]:
         return block
@@ -21,6 +40,9 @@ def slim(block):
     block = re.sub(r"\n\s*// Timing\n.*?endspecify\n", "\n", block, flags=re.S)
     if "specify" in block:
         sys.exit(f"timing section left in {block.split()[1]}")
+    block = re.sub(rf"\t({'|'.join(FLOPS)}) \(([^)]*)\);\n", clocked, block)
+    if re.search(rf"\b({'|'.join(FLOPS)})\b\s*(\w+\s*)?\(", block):
+        sys.exit(f"flop table left in {block.split()[1]}")
     assigns = "".join(f"\tassign delayed_{name} = {name};\n" for name in delayed)
     block = re.sub(r"(\n(\t(?:input|output)[^\n]*\n)+)", r"\1\t/*verilator tracing_off*/\n", block, count=1)
     if "tracing_off" not in block:
