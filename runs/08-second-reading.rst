@@ -152,8 +152,8 @@ the IR drop are estimates; the DRC deck ran on 74 of 368 windows and left
 compare points of the RTL check rest on 20,000 random cycles. Mutant 102
 still survives. s5 took 47 minutes.
 
-Power at three loads on r3
---------------------------
+Power at three loads on r3 (w2)
+-------------------------------
 
 The power stage of the same ``make signoff`` did not give the ratios. The
 project's gate-level run for activity passed ``idle`` on the final netlist
@@ -164,10 +164,38 @@ transfers matched::
     ERROR 3419.931 ns cycle 3631 [workload]: pix_out_data 8a954d24d000, expected 852512230000
           (pixel 0 of line 0, input 928647324020, stress 3000 32f7 35ed 38e1)
 
-The same netlist passes every bench run in the sign-off command's own
-gate-level runs (s5), and the equivalence and RTL checks match it to the RTL, so the
-fault lies in the project's activity simulation or in how the bench meets
-it, not in the design as far as these runs show. Its cause was not found in
-this state. The idle report gave 1.381 mW of standard-cell power (w1:
-1.498 mW). The power shares stay those of run w1 (``07-power.rst``), and the
-power ratio check is listed as pending.
+The sign-off command's gate-level runs of the same netlist passed (s5), so
+the fault lay in the activity run. The kit's flop models hold their state
+in a table, which the simulator compiled to an update at once rather than
+at the end of the time step. In the generated schedule the aging-table
+flops ``u_aging.write1`` and ``u_aging.enable1`` were updated before the
+SRAM model ran, and the address and data nets after it, so each table write
+took a new enable with an old address. Only the tables' read data, the
+aging gains and the bus read data differed in activity before the first
+pixel. A four-bit counter of kit flops behind a kit clock gate showed the
+same early capture. ``$display`` probes in the netlist moved the schedule
+and hid the fault. Why r2 passed was not checked.
+
+The script that makes the activity run's cell models now writes each flop
+table as a clocked process with a nonblocking update, and stops if a table
+is left (seen once on a copy with a re-indented instance). ``make power``
+on r3 then passed all three runs and gave, for the standard cells at TT with
+the extracted parasitics (run w2, commit 6fcfb6d):
+
+===============  ==========  =========  ===========  =========  ==========  ======
+Load             Total (mW)  Internal   Switching    Leakage    Clock tree  Share
+===============  ==========  =========  ===========  =========  ==========  ======
+120 Hz, update   26.154      15.491     10.512       0.151      6.135       100%
+60 Hz, update    13.962      8.205      5.602        0.156      3.704       53.4%
+idle             1.381       0.581      0.613        0.186      1.193       5.3%
+===============  ==========  =========  ===========  =========  ==========  ======
+
+::
+
+    CHECK power_ratios PASS idle=5.3%,rate60=53.4% idle<=15%,rate60<=58%
+
+The idle report is the same as with the old models (1.381 mW), because no
+SRAM is written at idle. The macros add 26.9 mW at every load. Run w1 used
+the old models and passed its runs, so its figures stand as recorded. A
+``POWER_DIR`` given on the make line does not move the reports, which
+``flow/power.tcl`` always writes under the build folder.

@@ -26,4 +26,5 @@ a bench fault, and s5 ran after the fix.
 
 The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``
-and ``07-power.rst``.
+and ``07-power.rst`` (power run w1). The power run w2 on r3 is in
+``08-second-reading.rst``.
