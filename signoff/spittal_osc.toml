@@ -106,10 +106,3 @@ reason = "acknowledge data, error and sequence bit, held while the acknowledge i
 scheme = "qualified"
 from = ["u_zone.zone_sums", "u_zone.zone_row"]
 reason = "zone sums and row index, held for at least 240 lines after the toggle and copied after the synchronized toggle changes"
-
-# GOALS
-
-# The outline at RTL freeze: 229.6 x 154.4 um from the synthesized area at 53%.
-[[goal]]
-figure = "die_area_um2"
-max = 35500
