@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: FORCE synth floorplan scan_swap pdn global_place scan_stitch detail_place cts route eco final \
-        views signoff-run flow flow-ci flow-cases signoff-early flow-clean
+        views handoff signoff-run flow flow-ci flow-cases signoff-early flow-clean
 
 # SYNTHESIS
 
@@ -153,14 +153,22 @@ $(BUILD_DIR)/final/final.shift.sdc: $(BUILD_DIR)/final/final.odb flow/views.tcl 
 	VIEW_CORNER=slow VIEW_MODE=shift $(call TIMED,views_shift) $(ROUTER) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 \
 	  || (tail -30 $(LOGS)/views_shift.log; exit 1)
 
-HANDOFF := $(BUILD_DIR)/handoff
-HANDOFF_FILES := gds lef v slow.lib fast.lib slow.spef fast.spef func.sdc shift.sdc
-
-views: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/final/final.slow.lib $(BUILD_DIR)/final/final.fast.lib \
+VIEW_CORNERS := slow typ fast
+views: $(BUILD_DIR)/final/final.gds $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/final/final.$(corner).lib) \
        $(BUILD_DIR)/final/final.shift.sdc
+
+# HAND-OFF
+
+# Every view that integration takes, with the power table at the three loads.
+HANDOFF := $(BUILD_DIR)/handoff
+POWER_DIR ?= $(BUILD_DIR)/power
+HANDOFF_FILES := gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib) slow.spef fast.spef func.sdc shift.sdc
+
+handoff: views $(POWER_DIR)/power_table.txt
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for kind in $(HANDOFF_FILES); do cp $(BUILD_DIR)/final/final.$$kind $(HANDOFF)/$(DESIGN).$$kind || exit 1; done
+	@cp $(POWER_DIR)/power_table.txt $(HANDOFF)/$(DESIGN).power.txt
 	@ls -l $(HANDOFF)
 
 # SIGN-OFF

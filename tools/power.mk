@@ -8,15 +8,10 @@ POWER_THREADS ?= 4
 POWER_RUNS := workload rate60 idle
 PERIOD_NS ?= 0.94118
 
-# The routed netlist with its extraction when the flow has reached the end,
-# else the placed netlist with pin loads only.
-ifneq ($(wildcard $(BUILD_DIR)/final/final.v),)
+# The routed netlist with its extraction. The kit has one set of extraction
+# rules, so the slow corner's file serves the typical corner too.
 POWER_NETLIST ?= $(BUILD_DIR)/final/final.v
 POWER_SPEF ?= $(BUILD_DIR)/final/final.slow.spef
-else
-POWER_NETLIST ?= $(POWER_SIM_DIR)/detail_place.v
-POWER_SPEF ?=
-endif
 POWER_SDC ?= constraints/func.sdc
 export PLATFORM_DIR BUILD_DIR
 
@@ -37,10 +32,7 @@ VERILATOR_POWER := verilator --cc --exe --build --timing --timescale 1ns/1ps -Wn
 
 .PHONY: power power-sim power-activity
 
-$(POWER_SIM_DIR)/detail_place.v: $(BUILD_DIR)/detail_place/detail_place.def tools/power/netlist.tcl
-	@mkdir -p $(POWER_SIM_DIR)
-	DEF_FILE=$< NETLIST_FILE=$@ openroad -no_init -no_splash -exit tools/power/netlist.tcl \
-	  > $(POWER_SIM_DIR)/netlist.log 2>&1 || (tail -20 $(POWER_SIM_DIR)/netlist.log; exit 1)
+$(BUILD_DIR)/final/final.v $(BUILD_DIR)/final/final.slow.spef: $(BUILD_DIR)/final/final.odb ;
 
 $(POWER_CELLS) &: checks/cell_models.py tools/power/slim_cells.py
 	python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(POWER_SIM_DIR)/kit ICGx1_ASAP7_75t_L AND2x2_ASAP7_75t_L
@@ -93,3 +85,6 @@ $(POWER_DIR)/%.rpt: $(POWER_SIM_DIR)/%.saif $(POWER_NETLIST) flow/power.tcl
 
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 	python3 checks/power_ratios.py $^
+
+$(POWER_DIR)/power_table.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) flow/power_table.py
+	python3 flow/power_table.py $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) $@ > /dev/null
