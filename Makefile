@@ -1,6 +1,6 @@
 .PHONY: all ci ci-function ci-checks signoff
 
-all: views
+all: handoff
 
 include tools/flow.mk
 include tools/sim.mk
@@ -23,9 +23,12 @@ ci-checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths 
 # SIGN-OFF
 
 # Every level from the committed files to GDS, then the sign-off command and
-# the project's own checks. -k lets each run report even after a miss.
+# the project's own checks. The checks read the flow's files without naming
+# them as prerequisites, so the views are built first and the rest may then
+# run side by side under -j. -k lets each run report even after a miss.
 signoff:
-	$(MAKE) -k signoff-run checks check-clock check-scan power \
+	$(MAKE) views
+	$(MAKE) -k signoff-run checks check-clock check-scan power handoff \
 	  VT_STAGE=final CLOCK_STAGE=final RESET_X_NETLIST=$(BUILD_DIR)/final/final.v RESET_PATHS_STAGE=final \
 	  FLOORPLAN_STAGES="global_place detail_place final" \
 	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef

@@ -376,13 +376,23 @@ so the design aims at an idle share of 10% or less, which gives about 55%.
 Floorplan
 ---------
 
-The core area is the cell area after scan plus the macro area of 5,297 um2,
-divided by 0.53, in a 3:2 outline with the long side east-west. The plan's
-8,000 um2 of cells would have given 194 x 129 um. The synthesized netlist at
-``INC_DEPTH = 8`` has 11,032 um2 of cells, and the scan swap adds 1,551 um2,
-so the core is 225.0 x 150.1 um (33,772 um2) and the die 229.3 x 154.4 um
-with a 2.16 um margin. Taps, hold buffers, the clock tree and repair bring
-the placed utilization to 56%.
+The outline was sized from the first full netlist: the cell area after scan
+plus the macro area of 5,297 um2, divided by 0.53, in a 3:2 outline with the
+long side east-west. The synthesized netlist at ``INC_DEPTH = 8`` has
+11,081 um2 of cells, and the scan swap adds 1,551 um2. The outline is frozen
+with the RTL and is set as such in the floorplan script:
+
+=========  ====================  ==========
+Item       Size (um)             Area (um2)
+=========  ====================  ==========
+Core       225.234 x 150.12      33,812
+Die        229.554 x 154.44      35,452
+=========  ====================  ==========
+
+The die adds a 2.16 um margin on every side. These are the figures of the
+floorplan stage of every run since the freeze, and the sign-off run reports
+the same core area. Taps, hold buffers, the clock tree and repair bring the
+placed utilization to about 56%.
 
 ::
 
@@ -455,6 +465,21 @@ The block is hardened flat, so its whole 2% static drop per rail is its own
 (12.6 mV at 0.63 V). The macros count 1.2 mW per 256x32 and 128x64 macro and
 2.0 mW per 256x128 macro, 12.4 mW in all, on top of the standard cells.
 
+The drop is computed against a model of the package, because the block has
+no pads of its own. We assume flip-chip bumps over the block:
+
+- 16 um pads on a 25 um lattice centred on the die, VDD and VSS alternating,
+  so each rail has a pad every 50 um along both axes;
+- each pad feeds the M9 straps of its own net that lie under it, at three
+  points 6 um apart, which gives 117 points for each rail;
+- the points are ideal sources, and the package and bump resistance are
+  left out.
+
+The power grid stage writes these points for the current outline, and the
+sign-off configuration lists them. The drop figure holds only for this model.
+A chip whose bumps are coarser, offset from the lattice or resistive will
+see a larger drop, and must run its own analysis with the block's grid.
+
 Size
 ----
 
@@ -474,7 +499,7 @@ RTL freeze
 The RTL is frozen at commit eb62e3c, the change that kept the reset bypass
 apart from the synchronizer. From there on an RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message.
-The outline at freeze is 229.6 x 154.4 um (35,452 um2).
+The outline at freeze is the one given under Floorplan.
 
 Three findings of the second reading (``doc/design_review.rst``, R8 to R10)
 changed the RTL after freeze: the encoder abandons the write stream on a

@@ -11,11 +11,10 @@ set block [ord::get_db_block]
 
 # CORE SIZE
 
-# The core holds the cells as they will be after the scan swap and the macros at
-# 53% utilization, in a 3:2 outline with the long side east-west. The plan's
-# 8,000 um2 of cells gave about 194 x 129 um. The first netlist of the full RTL
-# has 11,320 um2 of cells, 21,800 flops that grow by 1,590 um2 in the swap, and
-# 5,297 um2 of macros, which gives 34,330 um2, about 227 x 151 um.
+# The outline was frozen with the RTL at 225.234 x 150.12 um of core. It was
+# sized to hold the cells after the scan swap and the macros at 53%
+# utilization in a 3:2 outline with the long side east-west, and the run
+# prints what the current netlist fills of it.
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
@@ -34,15 +33,14 @@ foreach inst [$block getInsts] {
     set scan_area [expr { $scan_area + $twin_area - $area }]
   }
 }
-set core_area [expr { ($cell_area + $scan_area + $macro_area) / 0.53 }]
 
 set site_width 0.054
-set row_height 0.27
-set core_width [expr { $site_width * round(sqrt(1.5 * $core_area) / $site_width) }]
-set core_height [expr { 2 * $row_height * round($core_width / 1.5 / (2 * $row_height)) }]
+set core_width 225.234
+set core_height 150.12
 set margin 2.16
-puts [format "Core: cells %.0f um2, scan swap %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $scan_area $macro_area $core_width $core_height]
+puts [format "Core: cells %.0f um2, scan swap %.0f um2, macros %.0f um2, core %.3f x %.2f um, %.1f%% used" \
+  $cell_area $scan_area $macro_area $core_width $core_height \
+  [expr { 100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height) }]]
 
 set x0 $margin
 set y0 $margin

@@ -37,6 +37,19 @@ foreach macro $macro_masters {
   lappend fast_libs $lib_dir/$macro.lib
 }
 
+# Typical corner for the hand-off timing model only: TT 0.7 V, 25 C.
+set typ_libs {}
+foreach flavour {LVT RVT SLVT} {
+  lappend typ_libs $lib_dir/asap7sc7p5t_INVBUF_${flavour}_TT_nldm_220122.lib.gz
+  lappend typ_libs $lib_dir/asap7sc7p5t_AO_${flavour}_TT_nldm_211120.lib.gz
+  lappend typ_libs $lib_dir/asap7sc7p5t_OA_${flavour}_TT_nldm_211120.lib.gz
+  lappend typ_libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_TT_nldm_211120.lib.gz
+}
+lappend typ_libs $lib_dir/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+foreach macro $macro_masters {
+  lappend typ_libs $lib_dir/$macro.lib
+}
+
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach flavour {L R SL} {

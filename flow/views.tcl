@@ -10,7 +10,13 @@ file mkdir $views
 read_libraries [list $corner]
 read_db $build/final/final.odb
 source $platform/setRC.tcl
-read_spef $build/final/final.$corner.spef
+# The kit has one set of extraction rules, so the typical corner reads the
+# slow corner's file.
+if { $corner eq "typ" } {
+  read_spef $build/final/final.slow.spef
+} else {
+  read_spef $build/final/final.$corner.spef
+}
 set ::clock_tree_built 1
 
 # CONSTRAINTS
