@@ -1,4 +1,4 @@
-.PHONY: all ci ci-function ci-checks signoff
+.PHONY: all ci ci-function ci-layout ci-checks signoff
 
 all: handoff
 
@@ -13,7 +13,13 @@ include tools/power.mk
 # Sign-off's function checks, the flow through global placement with its own
 # stops, equivalence of that netlist with the RTL, sign-off's early checks on
 # the placed DEF, and the floorplan, scan and reset rules with their bad cases.
-ci: ci-function flow-ci detail_place eqcheck signoff-early ci-checks
+# The function checks share nothing with the layout part and run beside it.
+# The layout part keeps its order, because its checks read the stages' files.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-layout:
+	$(MAKE) -j1 flow-ci detail_place eqcheck signoff-early ci-checks
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
