@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: FORCE synth floorplan scan_swap pdn global_place scan_stitch detail_place cts route eco final \
-        views handoff signoff-run flow flow-ci flow-cases signoff-early flow-clean
+        views handoff signoff-run signoff-release flow flow-ci flow-cases signoff-early flow-clean
 
 # SYNTHESIS
 
@@ -178,6 +178,11 @@ SIGNOFF_ARGS ?=
 
 signoff-run: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+# The release bars compare the figures with runs/signoff.csv, which a recording
+# run must have written and the checkout must hold first.
+signoff-release: views
+	$(SIGNOFF) run signoff/$(DESIGN).toml --release --out build/signoff/release
 
 # CHECKS
 
