@@ -1,0 +1,278 @@
+Spittal-OSC integration
+=======================
+
+Spittal-OSC is delivered as one hard block, ``spittal_osc``, for a chip that
+places four copies side by side. Each copy owns 1,920 of the panel's 7,680
+columns and has its own pixel ports, memory and node streams and registers. No
+signal passes from one slice to another. The block is flat, in ASAP7, with
+nine SRAM macros. ``make handoff`` collects its views in
+``build/spittal_osc/handoff``: the GDS, the LEF abstract, the routed netlist,
+Liberty timing models at the slow, typical and fast corners, SPEF, the SDC of
+the func and shift modes, and the power table at three loads. Ports and
+registers are in ``doc/interface.rst`` and the budgets are derived in
+``doc/spec.rst``. Every figure from a build names its run.
+
+Outline and pins
+----------------
+
+The die is 229.554 x 154.44 um and the core 225.234 x 150.12 um, with a margin
+of 2.16 um on every side (run s6). The 548 signal pins lie on M4 at the west
+and east edges and on M5 at the north and south edges:
+
+=====  ======================================  =====  ============================
+Edge   Ports                                   Pins   Span from the SW corner (um)
+=====  ======================================  =====  ============================
+West   ``pix_in_*``                            51     y 33.32 to 41.68
+East   ``pix_out_*``                           51     y 41.68 to 59.72
+North  ``str_rd_*``                            130    x 20.94 to 60.88
+North  ``str_wr_*``                            130    x 136.43 to 148.81
+North  ``node_rd_*``                           66     x 194.03 to 204.11
+South  ``core_clk``                            1      x 5.15
+South  ``core_rst_n``, ``scan_*``,             19     x 8.17 to 45.32
+       ``test_mode``
+South  ``fab_clk``, ``fab_rst_n``, ``ahb_*``   100    x 141.90 to 216.11
+=====  ======================================  =====  ============================
+
+The floorplan script gives each group a region of its edge, and within it the
+pin placer orders the bits for wire length, not by index (``str_rd_data``
+starts with bits 0, 100 and 103 from the west). A rebuild can move pins within
+their regions, so the chip takes pin positions from the LEF of the release
+run.
+
+The abstract obstructs M1 to M9 over the whole outline. The block routes
+signals on M1 to M7 and supply straps on M8 and M9, and leaves no layer free
+above it, so every chip wire passes around a slice.
+
+Placing four slices
+~~~~~~~~~~~~~~~~~~~
+
+We intend the four slices to stand in one row from west to east, all in R0,
+in column order, for these reasons:
+
+- One abstract and one set of timing models serve all four.
+- The north edges face the side of the chip where the memory and node DMA
+  of all four slices can sit along one line.
+- The south edges form one row for clocks, resets, scan and the AHB, and a
+  clock spine along it taps each slice at its southwest corner.
+- The channel between two slices carries the pixel outputs of the western
+  one and the pixel inputs of the eastern one.
+
+The slices cannot abut, because the east pins of one slice would meet the
+west pins of the next at the same height and the two groups carry unrelated
+signals. We suggest a slice pitch of 250 um, which leaves a channel of about
+20 um and is a multiple of the 50 um period of one rail's bumps (see Supply).
+
+Mirrored copies (MY) would let two input or two output groups share a
+channel, but the clock would enter at the southeast corner, the pin orders
+would run backwards and the M9 straps would change places against the bump
+lattice. A quarter turn would lay the block's rows, gates and M4 pins across
+the chip's layer directions, and MX or R180 would put the DMA edge on the
+south.
+
+Clocks
+------
+
+The core clock enters at the southwest corner on M5 and runs on an M6 and M7
+trunk to the first branch of the tree at (108.8, 87.2) um, near the centre of
+the flops (run s6). The fabric clock enters on the south edge among the bus
+pins. The two clocks are asynchronous, and the only crossing is the bus
+bridge inside the block, so the chip needs no relation between them.
+
+===========  ====================  ========  ====================  ========
+Corner       ``core_clk`` (ps)     Mean      ``fab_clk`` (ps)      Mean
+===========  ====================  ========  ====================  ========
+Slow (SS)    215.6 to 269.6        250.1     113.1 to 130.9        124.2
+Typ (TT)     168.5 to 212.2        196.7     89.1 to 102.5         96.9
+Fast (FF)    144.2 to 183.8        168.7     76.3 to 87.7          82.6
+===========  ====================  ========  ====================  ========
+
+We read the insertion delay from the clock pins of each Liberty view (run s6).
+Their ``min_clock_tree_path`` and ``max_clock_tree_path`` groups give, against
+the transition at the pin, the earliest and the latest arrival at a register.
+The table gives them for an ideal rising edge, and a 20 ps transition adds 3
+to 5 ps. The mean over all registers of the clock is timed from the pin of the
+routed netlist with the constraints and parasitics of the views (run s6). The
+flow's report of clocks (``logs/final.log``) reads 268.0 ps at slow and
+177.1 ps at fast, and the sign-off run 269.6, 210.5 and 179.0 ps at SS, TT and
+FF (run s6), because both count the BUFx2 that ``constraints/func.sdc`` puts
+in front of the port. The clock-to-output, setup and hold arcs count from the
+pin and already hold the insertion delay (``pix_out_valid`` leaves 329.9 to
+349.7 ps after an ideal edge into the smallest load at slow, run s6), so the
+chip's timer must not add it again.
+
+The port budgets count from the mean arrival at the slice's registers, and
+the block keeps its port registers within 30 ps of that mean (27.2 ps at
+worst at slow, run s6). The chip's tree must deliver ``core_clk`` to each
+slice pin ahead by the slice's mean, so that the mean falls at the clock
+arrival of the chip registers that exchange data with the slice. Any offset
+from that point comes out of the budget on one side. The slices share no
+path, but one arrival for all four keeps a shared pixel source simple.
+``fab_clk`` is balanced against the AHB in the same way, with more room.
+
+Port timing
+-----------
+
+The block was closed to these budgets (``constraints/func.sdc``). Each is the
+time left to the chip, counted from the mean clock arrival at the slice's
+registers:
+
+===========================================  ========  ========  ========
+Ports                                        Clock     Max (ps)  Min (ps)
+===========================================  ========  ========  ========
+``pix_in_*``, ``pix_out_*``                  core_clk  375       0
+``str_rd_*``, ``str_wr_*``, ``node_rd_*``    core_clk  470       0
+``ahb_*``                                    fab_clk   1,800     0
+``scan_in[6:0]``, ``scan_out[6:0]``          core_clk  470       0
+``scan_in[7]``, ``scan_out[7]``              fab_clk   2,000     0
+===========================================  ========  ========  ========
+
+For an input, the chip's launching register and its path to the pin, with
+the chip's skew against the slice's mean, must deliver the data within the
+maximum. For an output, the chip's path from the pin to its capturing
+register, with that register's setup and skew, must fit within the maximum
+before the next edge. With a minimum of zero the block was closed for hold
+as if the chip's paths had no delay, so the chip must never change an input
+before the slice's mean, and a capturing register clocked after the mean
+needs hold delay of its own.
+
+Every core-clock port is registered at its edge. The block was closed with a
+BUFx2 driving each input and 4 fF on each output, which the timing models
+leave out. Each reset port reaches the first flop of its synchronizer within
+one core period (941 ps) and carries no hold check.
+
+Memory streams, resets and firmware
+-----------------------------------
+
+The chip's DMA engines must keep the rules of ``doc/interface.rst``, most of
+them under Memory DMA requirements. We name them here without their figures:
+
+- The read stream leads each line start, offers words often enough on raw
+  lines and never runs dry for long within a line.
+- ``str_wr_ready`` is held to the credit derived in ``doc/spec.rst`` (stress
+  codec, encoder). A limit on consecutive stall cycles alone does not keep
+  it, so the chip's write DMA must count the credit.
+- Both memory streams restart at a frame's first word after a core reset
+  (Resets, core reset alone), and the read stream after ``DEC_RESTART``.
+- The node stream runs in row order. Firmware restarts the node DMA at row 0
+  while ``CTRL.plane_en`` is 0, also after a core reset, and then sets
+  ``plane_en`` in vertical blanking, so the node DMA must be restartable by
+  firmware alone.
+- A word offered on ``str_wr`` stays offered until taken, also after the
+  stream is abandoned (Ports).
+
+Each reset port passes a two-flop synchronizer of its own domain, for
+assertion as well as release. The width, the running clocks and the edges on
+which a reset takes effect are in Resets, with what a core reset alone and a
+fabric reset alone leave behind. The rule that matters most to the chip is
+that the slice's ports mean nothing until the first reset has taken effect.
+Its valid and ready outputs can be high at power-up, and the blocks around
+it must ignore them until then.
+
+From the rules of the interface we derive this bring-up order:
+
+#. Both resets are held low with both clocks running, then released.
+#. Firmware waits until ``BRIDGE_STATUS[0]`` reads 0.
+#. It writes ``FRAME_LINES``, ``LUMA_WEIGHTS``, ``IRQ_EN``, the increment
+   tables, the zone weights and the aging tables. These may also change
+   during video (Where requests meet), but written first they hold from the
+   first frame.
+#. In vertical blanking the memory DMA starts the read stream at a frame's
+   first word and the node DMA starts at row 0. Firmware then sets
+   ``comp_en``, ``dec_en`` and ``plane_en`` in ``CTRL``, early enough for
+   node rows 0 and 1 and the first words of line 0 to load before the first
+   pixel, and later ``upd_all`` or ``upd_once`` for update frames.
+#. After a header error, firmware writes ``DEC_RESTART`` in vertical blanking
+   with the read stream restarted at a frame's first word.
+
+After a core reset alone the aging tables keep their contents, and steps 2
+to 4 are repeated without them.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 hold the core flops in seven
+strips of equal count from west to east and shift on ``core_clk``. Chain 7
+holds the fabric flops and shifts on ``fab_clk``, so the fabric chain is one
+of the eight, not a ninth.
+
+=======  ==========  =====  =======  ==========  =====
+Chain    Clock       Flops  Chain    Clock       Flops
+=======  ==========  =====  =======  ==========  =====
+0        core_clk    2,986  4        core_clk    2,986
+1        core_clk    2,987  5        core_clk    2,987
+2        core_clk    2,986  6        core_clk    2,987
+3        core_clk    2,987  7        fab_clk     370
+=======  ==========  =====  =======  ==========  =====
+
+The lengths are those of run s6, 21,276 flops in all. Each SI takes the QN
+of the flop before it, so the data inverts at every stage and a chain of odd
+length inverts from ``scan_in`` to ``scan_out``. The flow orders the chains
+again after the clock tree, and the pattern generator takes the order from
+``build/spittal_osc/cts/chains.txt`` of the release run.
+
+``scan_en`` drives a single buffer, the root of its own tree of 4 trunk, 20
+branch and 199 leaf buffers (run s6). ``test_mode`` opens every clock gate and
+makes each reset synchronizer pass its port straight through. In function
+both are 0, so the chip ties them low or drives them from its test
+controller.
+
+Shift mode (``constraints/shift.sdc``) runs both clocks at 10 ns with 300 ps
+of setup uncertainty, holds ``scan_en``, ``test_mode`` and both resets at 1,
+and gives every port a budget of 5 ns from the mean arrival of its clock, with
+a minimum of zero. The worst shift setup slack was +180.2 ps at SS (run s6).
+Capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode, and
+neither is the change of ``scan_en``, so we claim nothing for capture at
+speed.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, on this grid (``flow/pdn.tcl``,
+sizes in um):
+
+=======  ==========  =====  =======  =====  ==============================
+Layer    Direction   Width  Spacing  Pitch  Use
+=======  ==========  =====  =======  =====  ==============================
+M1, M2   horizontal  0.018  -        row    rails along the rows
+M5       vertical    0.12   0.072    5.4    mesh over the core
+M6       horizontal  0.288  0.096    5.4    mesh over the core
+M7       vertical    0.544  4.856    10.8   mesh over the core
+M8       horizontal  1.6    3.8      10.8   straps
+M9       vertical    1.6    3.8      10.8   straps and supply pins
+M5       vertical    0.12   0.072    2.7    over each SRAM, to its M4 bars
+=======  ==========  =====  =======  =====  ==============================
+
+The LEF gives the 21 VDD and 21 VSS straps on M9 as the supply pins, and the
+chip feeds them from above (run s6). The drop figure rests on the package
+model of ``doc/spec.rst``, IR drop budget, with 117 feed points per rail (run
+s6). The sign-off run adds the macro estimates given there, 12.4 mW in all, to
+the power that the SRAM views give for its workload at TT, which makes 39.4 mW
+of macros in 60.9 mW. It gave a static drop of 1.54% (10.8 mV) on VDD and
+1.16% (8.1 mV) on VSS, against the limit of 2%, worst at the node rows in the
+northeast corner (run s6). The model centres a 25 um lattice on the die. A
+slice pitch that is a multiple of 50 um puts every slice at the same offset to
+a common lattice, and where that offset is the model's the figure holds for
+all four. Otherwise the chip runs its own drop analysis with the block's grid
+under its bumps.
+
+What rests on estimates
+-----------------------
+
+- The SRAMs have a typical view only, which serves every corner with 10%
+  derates on their arcs. Paths through the macros, the macro power and the
+  IR drop are estimates. The hand-off power table gives the macros 26.9 mW
+  at full load from these views alone (run s6).
+- The kit has one set of extraction rules, so the slow and fast SPEF come
+  from one extraction, the typical model reads the slow file, and no RC
+  corner is represented.
+- The SRAMs are empty cells in the GDS. The chip's DRC and LVS must merge
+  the memory layouts or carry them as black boxes.
+- The Liberty views model the func mode only, without the port drivers and
+  loads with which the block was closed. Shift mode comes as an SDC.
+- The views stand for SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF
+  at 0.77 V and 0 C, as the kit's Liberty files state.
+- Flat timing of the chip reads hold inside the block 4 to 6 ps worse than
+  the block alone. The flow kept a 5 ps hold margin for that, but the
+  sign-off run reads the worst hold slack at FF as +3.2 ps (run s6), so flat
+  timing can show misses of a few ps inside a slice.
+- Pin positions and the scan order hold for the release run only.
