@@ -271,8 +271,9 @@ What rests on estimates
   loads with which the block was closed. Shift mode comes as an SDC.
 - The views stand for SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF
   at 0.77 V and 0 C, as the kit's Liberty files state.
-- Flat timing of the chip reads hold inside the block 4 to 6 ps worse than
-  the block alone. The flow kept a 5 ps hold margin for that, but the
-  sign-off run reads the worst hold slack at FF as +3.2 ps (run s6), so flat
-  timing can show misses of a few ps inside a slice.
+- The block was not timed flat inside a chip. Flat timing can read hold
+  inside a block a few ps worse than the block alone. The flow repairs hold
+  to a 5 ps margin, but the sign-off run reads the worst hold slack at FF as
+  +3.2 ps (run s6), so the chip's flat timing must be checked for hold inside
+  the slices.
 - Pin positions and the scan order hold for the release run only.

@@ -355,8 +355,8 @@ described with the registers.
 
 Modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz). The
 scan ports are declared in the RTL. Scan flops are swapped in and stitched by
-location after the first global placement into eight chains, and the fabric
-flops have a chain of their own. In ``test_mode`` the reset synchronizers pass
+location after the first global placement into eight chains. Chains 0 to 6
+hold the core flops and chain 7 holds the fabric flops. In ``test_mode`` the reset synchronizers pass
 the reset port straight through and every clock gate is open.
 
 Clock gating has two levels. A unit gate is enabled by a registered activity
@@ -462,8 +462,10 @@ IR drop budget
 ~~~~~~~~~~~~~~
 
 The block is hardened flat, so its whole 2% static drop per rail is its own
-(12.6 mV at 0.63 V). The macros count 1.2 mW per 256x32 and 128x64 macro and
-2.0 mW per 256x128 macro, 12.4 mW in all, on top of the standard cells.
+(14 mV at the 0.7 V of the typical corner, where the drop is computed). The
+sign-off run adds 1.2 mW per 256x32 and 128x64 macro and 2.0 mW per 256x128
+macro, 12.4 mW in all, to the power that the SRAM views give for the
+workload, on top of the standard cells.
 
 The drop is computed against a model of the package, because the block has
 no pads of its own. We assume flip-chip bumps over the block:

@@ -23,7 +23,7 @@ foreach macro $macro_masters {
   lappend slow_libs $lib_dir/$macro.lib
 }
 
-# Fast corner for hold from the clock tree on: FF 0.77 V, 25 C. The macros have a
+# Fast corner for hold from the clock tree on: FF 0.77 V, 0 C. The macros have a
 # single view, which serves both corners.
 set fast_libs {}
 foreach flavour {LVT RVT SLVT} {

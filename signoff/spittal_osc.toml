@@ -20,8 +20,9 @@ sdc = ["constraints/shift.sdc"]
 # SCAN PORT BUDGETS
 
 # The specification gives no budget for the scan ports. Shift mode runs at
-# 100 MHz and the tester's edges are taken at half a period; in func mode the
-# scan ports are held by case analysis and keep the north edge's budget.
+# 100 MHz and the tester's edges are taken at half a period. In func mode
+# scan_en and test_mode are held by case analysis, and the other scan ports
+# are held at least to the north edge's budget.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
