@@ -40,3 +40,26 @@ bench: bench-build
 bench-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --timing --top-module $(BENCH_TOP) \
 	  $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES)
+
+# BENCH ON BAD RTL
+# A patch of tests/cases is applied to a scratch copy of the RTL, and the named run must fail with the
+# given message. The copy and its build stay outside rtl/.
+BAD_BENCH_DIR ?= build/bench_bad
+
+define bench_miss
+	@rm -rf $(BAD_BENCH_DIR)/$(1) && mkdir -p $(BAD_BENCH_DIR)/$(1) && cp -r rtl $(BAD_BENCH_DIR)/$(1)/rtl
+	@patch -s -p1 -d $(BAD_BENCH_DIR)/$(1) < tests/cases/$(1).patch
+	@$(MAKE) -s bench-build BENCH_DIR=$(BAD_BENCH_DIR)/$(1) \
+	  BENCH_RTL="$(patsubst rtl/%,$(BAD_BENCH_DIR)/$(1)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
+	@log=$(BAD_BENCH_DIR)/$(1)/$(2).log; \
+	$(BAD_BENCH_DIR)/$(1)/obj/V$(BENCH_TOP) +test=$(2) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if ! grep -q 'BENCH FAIL' $$log; then echo "$(1): run $(2) passed a bad input"; exit 1; fi; \
+	if ! grep -q '$(3)' $$log; then echo "$(1): run $(2) failed for another reason"; grep -m 5 ERROR $$log; exit 1; fi; \
+	echo "$(1): run $(2) failed as it should:"; grep -m 3 '$(3)' $$log
+endef
+
+.PHONY: bench-bad
+
+bench-bad:
+	$(call bench_miss,bad_abort_encoder,header_abort,taken after the write stream was abandoned)
+	$(call bench_miss,bad_restart_debt,owed_restart,pix_out_data.*pixel 0 of line 0)
