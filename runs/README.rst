@@ -25,6 +25,6 @@ SIGNOFF PASS on the RTL frozen at eb62e3c. s4 failed its gate-level runs on
 a bench fault, and s5 ran after the fix.
 
 The other records cover checks rather than layouts:
-``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``
-and ``07-power.rst`` (power run w1). The power run w2 on r3 is in
+``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``,
+``07-power.rst`` (power run w1) and ``09-open-bench-items.rst``. The power run w2 on r3 is in
 ``08-second-reading.rst``.
