@@ -3,6 +3,7 @@ spittal_osc,bench_latency_cycles,12
 spittal_osc,bench_line_cycles,1920
 spittal_osc,bench_video_end_ns,18556
 spittal_osc,bench_video_start_ns,3176
+spittal_osc,bench_write_slots_peak,226
 spittal_osc,cell_area_um2,13416.8
 spittal_osc,core_area_um2,33812.1
 spittal_osc,die_area_um2,35452.3
