@@ -63,10 +63,10 @@ the specification and is covered by a named testbench run or flow run.
      - The interface states a tolerance of 68 cycles at that occupancy as a
        requirement on the DMA. Overflow has a defined outcome. R11 later
        replaced the tolerance by a credit.
-     - Testbench run ``test=write_stall``: ready low for 68 cycles at the
-       worst occupancy that its image reaches passes, and 600 cycles shows
-       the overflow outcome. Its image reaches about 219 slots, not 226, so
-       the 68 cycles are not shown at the plan's worst occupancy.
+     - Testbench run ``test=write_stall``: ready low for 64 cycles at the
+       worst occupancy that its first image reaches (about 219 slots)
+       passes, and 600 cycles shows the overflow outcome. Its fourth part
+       holds the credit at 226 slots (R11).
    * - R5
      - The 60 Hz share is ``0.5 + i / 2``, so an idle share of 15% gives
        57.5% against 58%. A unit gate held open through line blanking
@@ -170,10 +170,12 @@ stood (RTL at eb62e3c, layout r2), and all four held.
      - medium
      - The interface holds ``str_wr_ready`` to a credit that rises by 7 in
        each cycle low and falls by 2 in each cycle high, with a ceiling of
-       476, derived in the specification (stress codec, encoder).
-     - Second and third parts of the testbench run ``test=write_stall``: 68 low,
-       100 high and 68 low from the worst word, then a DMA that stalls as
-       far as the credit lets it, 68 cycles at the worst word. The first
-       overflows on both RTL versions, with a credit of 752, and is
-       flagged. The second sends all 1,728 words. The bench reaches about
-       219 slots, not the derived worst case of 226.
+       448, derived in the specification (stress codec, encoder) from the
+       clusters in which the raw substreams reserve their slots. The first
+       ceiling of 476 came from the average rate and overflowed at 226 slots.
+     - Second to fourth parts of the testbench run ``test=write_stall``: 68
+       low, 100 high and 68 low from the worst word, then a DMA that stalls
+       as far as the credit lets it, 64 cycles at the worst word, at about
+       219 slots and at the derived worst case of 226. The first overflows,
+       with a credit of 752, and is flagged. The others send all 1,728 and
+       1,730 words (``runs/09-open-bench-items.rst``).

@@ -271,8 +271,8 @@ Memory DMA requirements
   are dropped.
 - ``str_wr_ready`` is held to a credit. A count rises by 7 in each cycle in
   which ``str_wr_ready`` is low and falls by 2, down to 0, in each cycle in
-  which it is high, and it must never exceed 476. One stall may therefore last
-  68 cycles, and the count returns to 0 after 238 cycles of ready. This covers
+  which it is high, and it must never exceed 448. One stall may therefore last
+  64 cycles, and the count returns to 0 after 224 cycles of ready. This covers
   the worst write-buffer occupancy (``doc/spec.rst``, write stall tolerance).
 - ``node_rd_*`` carries node rows in order, 121 words each, restarting at row
   0 after the frame's last row. Rows 0 and 1 must be loaded in vertical

@@ -323,17 +323,38 @@ the slots in order on ``str_wr_*`` as soon as each is filled.
 Write stall tolerance. A substream can hold the head slot for up to 512
 cycles, when it codes one bit a sample, while the other seven run raw and fill
 slots behind it. That state holds at most 226 of the 256 slots, which leaves
-30 slots of margin. The seven raw substreams reserve 7/16 of a slot a cycle
-and their words take the buffer's single port for as many cycles, so the drain
-reads at most 9/16 of a word a cycle and gains only 2/16 a cycle on the
-writers. In units of 1/16 slot, a cycle with ``str_wr_ready`` low therefore
-uses 7 of the 480 units of margin and a cycle with it high returns 2. The
-interface states this as a credit of 476 units (68 cycles of 7), so a single
-stall may last 68 cycles and the credit is whole again after 238 ready
-cycles. A limit on consecutive cycles alone is not enough: after a 68-cycle
-stall and 100 ready cycles the buffer holds about 244 slots, and a second
-68-cycle stall overflows it. A buffer that is full when a slot must be
-reserved is an overflow.
+30 slots of margin. When the head word completes, the slow substream reserves
+its following slot, and the drain moves the head word and the next two words
+into the port register and its two-word queue whatever ``str_wr_ready`` does.
+224 slots are in use, and 32 free, when the head word reaches the port.
+
+A raw substream asks for a slot when a sample passes a word boundary, every
+eight of its samples, which is every 16 cycles. Raw substreams run in phase.
+The even substreams ask in one cycle and the odd ones in the next, so the
+seven raw substreams reserve slots in clusters of 7 (4 and 3) every 16 cycles.
+Their words then hold the buffer's single port for 7 cycles, which leaves the
+drain 9 cycles in 16. The chunk flags shorten one interval to 14 cycles once
+every 16 chunks. The head window of 496 cycles catches 32 words of each raw
+substream only when a cluster falls at each end of it, so the head word
+completes in a cluster, and the next cluster comes 5 cycles after the head
+word reaches the port (3 cycles when the short interval follows).
+
+A stall of *n* cycles from that moment meets floor((n-1)/16)+1 clusters, and
+four clusters (28 slots) fit in the margin, so a stall may last 64 cycles.
+The cluster after the stall decides the margin, because the drain starts
+again one cycle after ``str_wr_ready`` returns and only in the port's free
+cycles. After a 64-cycle stall that cluster comes 6 cycles later (4 after the
+short interval), when the drain has freed 4 slots (3), so the buffer peaks at
+255 slots (256) and does not overflow. A 68-cycle stall reaches 258.
+
+In units of 1/16 slot, a cycle with ``str_wr_ready`` low uses 7 units and a
+cycle with it high returns 2, because the drain gains only 2/16 of a slot a
+cycle on the raw writers. The interface states the limit as a credit of 448
+units (64 cycles of 7), and the credit is whole again after 224 ready cycles.
+A limit on consecutive cycles alone is not enough: after a 64-cycle stall and
+100 ready cycles the buffer holds about 241 slots, and a second 64-cycle stall
+overflows it. A buffer that is full when a slot must be reserved is an
+overflow.
 
 Clocks, resets and modes
 ------------------------
