@@ -4,7 +4,8 @@ Open bench items: zone rows, worst write occupancy, abort and restart
 Four bench items were still open after the second reading. We worked them
 on the RTL of 6e86b16, which did not change. The bench changes are commits
 828cdc6 to cdff2d5. Two of the items are closed, one is closed at a cost in
-run time, and one turned into a failing case that stays open.
+run time, and one turned into a failing case. That case was closed later by
+a lower write credit (write credit at the worst occupancy).
 
 Zone-row count restart (mutant 102)
 -----------------------------------
@@ -76,6 +77,80 @@ or the RTL and was not made here. ``write_stall_worst`` is kept outside the
 twelve sign-off runs, because a run that fails with no mutant on stops the
 mutant check. It runs with ``make bench BENCH_TESTS=write_stall_worst``. The
 sign-off runs show the 68-cycle stall and the credit at 219 slots only.
+
+Write credit at the worst occupancy
+-----------------------------------
+
+The write credit came from the average rate of the raw substreams, 7/16 of a
+slot a cycle. The encoder's request model reserves slots in clusters instead.
+A raw substream asks for a slot every eight of its samples, the four even
+substreams in one cycle and the three odd ones in the next, and the seven
+words then hold the buffer port for 7 cycles. The cluster that comes just
+after a stall is what overflows the buffer, because the drain restarts one
+cycle after ready and reads only in the port's free cycles. The
+specification (write stall tolerance) now counts clusters. Four clusters of
+7 fit in the margin, so the credit is 448 units (64 cycles of 7), and it is
+whole again after 224 ready cycles. The interface rule, R4 and R11 follow.
+The RTL did not change.
+
+In the bench, ``CreditLimit`` is 448 and the first stall of ``write_stall``
+and the stall in ``header_abort`` are 64 cycles. The fourth part of
+``write_stall`` now holds ready low from the peak word of the 226-slot image
+as far as the credit allows. It takes the place of the pass over the same
+image with a free sink and prints the same figure, so the run keeps its
+length. ``write_stall_worst`` runs that part alone.
+
+With the old credit, on the bench of 196bd2f::
+
+    ERROR 9657.384 ns cycle 10252 [write_stall_worst]: write stream abandoned within the credit
+          (275 words sent, credit max 476, 68 low from the peak word)
+
+With the new one (``make bench``, commit 31b5c93)::
+
+    stall_old_rule: STATUS 00000022, 67 words sent, word 66 on offer at the second stall,
+          credit max 752 over 448, worst occupancy about 219 slots
+    stall_credit: STATUS 00000020, 1728 words sent and matched, credit max 448, 64 low from
+          the peak word, worst occupancy about 219 slots plus 448/16 from the stall
+    stall_credit_worst: STATUS 00000020, 1730 words sent, credit max 448, 64 low from the
+          peak word, worst occupancy about 226 slots plus 448/16 from the stall
+    FIGURE write_slots_peak 226
+
+The old-rule part still overflows and is flagged, in its second stall.
+
+A scratch copy of the bench, not committed, read the encoder's slot count
+(``slots_after`` plus the requests of the cycle) on the 226-slot image. It
+shows the cluster of 4 and 3 every 16 cycles and 224 slots in use once the
+head word is at the port. The credit sink was started 0 to 20 cycles after
+the peak word:
+
+========================  ==================  ==================
+Start after peak word     credit 448          credit 476
+========================  ==================  ==================
+0 or 1 cycles             255, passes         overflows (258)
+2 to 3 cycles             254, passes         overflows (258, 257)
+4 to 20 cycles            251 to 254, passes  251 to 256, passes
+========================  ==================  ==================
+
+A single stall from the peak word with no credit sink gave 254 slots at 64
+cycles, 256 at 66, and an overflow at 67, as the earlier probe found. A
+cycle model of the clusters and the drain, written only for this and
+checked against these numbers, puts the next cluster 2 cycles earlier when
+the chunk flags shorten one interval to 14 cycles just after the head word.
+It then reaches 256 slots at the credit of 448, with no slot to spare, and
+overflows with a credit of 451. No bench image places the short interval there, so that
+case is not simulated.
+
+Run times from ``make bench`` before (196bd2f) and after (31b5c93) varied with
+the machine's load (37.6 s and 25.6 s in all). Run back to back three times
+on both builds, ``write_stall`` took 1.43 to 1.59 s before and 1.45 to 1.55 s
+after, and ``header_abort`` 1.4 to 2.4 s on both.
+
+The sign-off command's function checks (``--only bench,coverage,mutants``)
+ran on 71eb815. All twelve runs passed, their own sum was 47 s (with the
+same note past 40 s), and the figures were those already recorded, with
+``bench_write_slots_peak`` at 226. Mutants were 30 of 30 in all modules and
+20 of 20 in control logic, and lines and branches were covered at 98.5% and
+96.9%. The gate-level runs were not run.
 
 Abort check on a bad encoder
 ----------------------------
@@ -175,6 +250,7 @@ Not checked
 - The gate-level runs of the sign-off command were not run. ``tall`` now
   simulates about 1 ms, so each of its eight gate-level runs will take far
   longer than before.
-- ``write_stall_worst`` fails on the current design, as described above.
+- ``write_stall_worst`` failed with the credit of 476 and passes with 448.
+  The phase after a shortened raw interval rests on the cycle model only.
 - The margin of 66 cycles comes from a scratch probe inside the design, not
   from a committed check.
