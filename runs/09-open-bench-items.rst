@@ -152,6 +152,11 @@ same note past 40 s), and the figures were those already recorded, with
 20 of 20 in control logic, and lines and branches were covered at 98.5% and
 96.9%. The gate-level runs were not run.
 
+With the shorter stall in ``header_abort``, ``make bench-bad`` still fails
+both patches with their own messages, the abort case 4 cycles earlier::
+
+    ERROR 9216.057 ns cycle 9784 [header_abort]: str_wr word 1181 taken after the write stream was abandoned
+
 Abort check on a bad encoder
 ----------------------------
 
