@@ -130,7 +130,11 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        then ``DEC_RESTART`` and a clean update frame. On eb62e3c it failed
        (1,226 words of lines 0 to 2 sent, ``STATUS`` 0x25, no abort); it
        passes after the fix (``STATUS`` 0x27, 1,181 words, the stopped
-       frame sends none, the clean frame all 3,283).
+       frame sends none, the clean frame all 3,283). A second part raises
+       the header error with at least 40 entries owed and restarts at the
+       next frame, which decodes line 0 in full. The bad inputs
+       ``tests/cases/bad_abort_encoder.patch`` and
+       ``bad_restart_debt.patch`` fail the run (``make bench-bad``).
    * - R9
      - A core reset while the node DMA is in mid-row leaves the DMA offering
        the rest of the old row, while the loader starts again at row 0. A

@@ -10,13 +10,13 @@ nine SRAM macros. ``make handoff`` collects its views in
 Liberty timing models at the slow, typical and fast corners, SPEF, the SDC of
 the func and shift modes, and the power table at three loads. Ports and
 registers are in ``doc/interface.rst`` and the budgets are derived in
-``doc/spec.rst``. Every figure from a build names its run.
+``doc/spec.rst``. Figures from a build come from the release run s7 and name it.
 
 Outline and pins
 ----------------
 
 The die is 229.554 x 154.44 um and the core 225.234 x 150.12 um, with a margin
-of 2.16 um on every side (run s6). The 548 signal pins lie on M4 at the west
+of 2.16 um on every side (run s7). The 548 signal pins lie on M4 at the west
 and east edges and on M5 at the north and south edges:
 
 =====  ======================================  =====  ============================
@@ -74,7 +74,7 @@ Clocks
 
 The core clock enters at the southwest corner on M5 and runs on an M6 and M7
 trunk to the first branch of the tree at (108.8, 87.2) um, near the centre of
-the flops (run s6). The fabric clock enters on the south edge among the bus
+the flops (run s7). The fabric clock enters on the south edge among the bus
 pins. The two clocks are asynchronous, and the only crossing is the bus
 bridge inside the block, so the chip needs no relation between them.
 
@@ -86,23 +86,23 @@ Typ (TT)     168.5 to 212.2        196.7     89.1 to 102.5         96.9
 Fast (FF)    144.2 to 183.8        168.7     76.3 to 87.7          82.6
 ===========  ====================  ========  ====================  ========
 
-We read the insertion delay from the clock pins of each Liberty view (run s6).
+We read the insertion delay from the clock pins of each Liberty view (run s7).
 Their ``min_clock_tree_path`` and ``max_clock_tree_path`` groups give, against
 the transition at the pin, the earliest and the latest arrival at a register.
 The table gives them for an ideal rising edge, and a 20 ps transition adds 3
 to 5 ps. The mean over all registers of the clock is timed from the pin of the
-routed netlist with the constraints and parasitics of the views (run s6). The
+routed netlist with the constraints and parasitics of the views (run s7). The
 flow's report of clocks (``logs/final.log``) reads 268.0 ps at slow and
 177.1 ps at fast, and the sign-off run 269.6, 210.5 and 179.0 ps at SS, TT and
-FF (run s6), because both count the BUFx2 that ``constraints/func.sdc`` puts
+FF (run s7), because both count the BUFx2 that ``constraints/func.sdc`` puts
 in front of the port. The clock-to-output, setup and hold arcs count from the
 pin and already hold the insertion delay (``pix_out_valid`` leaves 329.9 to
-349.7 ps after an ideal edge into the smallest load at slow, run s6), so the
+349.7 ps after an ideal edge into the smallest load at slow, run s7), so the
 chip's timer must not add it again.
 
 The port budgets count from the mean arrival at the slice's registers, and
 the block keeps its port registers within 30 ps of that mean (27.2 ps at
-worst at slow, run s6). The chip's tree must deliver ``core_clk`` to each
+worst at slow, run s7). The chip's tree must deliver ``core_clk`` to each
 slice pin ahead by the slice's mean, so that the mean falls at the clock
 arrival of the chip registers that exchange data with the slice. Any offset
 from that point comes out of the budget on one side. The slices share no
@@ -204,14 +204,14 @@ Chain    Clock       Flops  Chain    Clock       Flops
 3        core_clk    2,987  7        fab_clk     370
 =======  ==========  =====  =======  ==========  =====
 
-The lengths are those of run s6, 21,276 flops in all. Each SI takes the QN
+The lengths are those of run s7, 21,276 flops in all. Each SI takes the QN
 of the flop before it, so the data inverts at every stage and a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. The flow orders the chains
 again after the clock tree, and the pattern generator takes the order from
 ``build/spittal_osc/cts/chains.txt`` of the release run.
 
 ``scan_en`` drives a single buffer, the root of its own tree of 4 trunk, 20
-branch and 199 leaf buffers (run s6). ``test_mode`` opens every clock gate and
+branch and 199 leaf buffers (run s7). ``test_mode`` opens every clock gate and
 makes each reset synchronizer pass its port straight through. In function
 both are 0, so the chip ties them low or drives them from its test
 controller.
@@ -219,7 +219,7 @@ controller.
 Shift mode (``constraints/shift.sdc``) runs both clocks at 10 ns with 300 ps
 of setup uncertainty, holds ``scan_en``, ``test_mode`` and both resets at 1,
 and gives every port a budget of 5 ns from the mean arrival of its clock, with
-a minimum of zero. The worst shift setup slack was +180.2 ps at SS (run s6).
+a minimum of zero. The worst shift setup slack was +180.2 ps at SS (run s7).
 Capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode, and
 neither is the change of ``scan_en``, so we claim nothing for capture at
 speed.
@@ -243,13 +243,13 @@ M5       vertical    0.12   0.072    2.7    over each SRAM, to its M4 bars
 =======  ==========  =====  =======  =====  ==============================
 
 The LEF gives the 21 VDD and 21 VSS straps on M9 as the supply pins, and the
-chip feeds them from above (run s6). The drop figure rests on the package
+chip feeds them from above (run s7). The drop figure rests on the package
 model of ``doc/spec.rst``, IR drop budget, with 117 feed points per rail (run
-s6). The sign-off run adds the macro estimates given there, 12.4 mW in all, to
+s7). The sign-off run adds the macro estimates given there, 12.4 mW in all, to
 the power that the SRAM views give for its workload at TT, which makes 39.4 mW
 of macros in 60.9 mW. It gave a static drop of 1.54% (10.8 mV) on VDD and
 1.16% (8.1 mV) on VSS, against the limit of 2%, worst at the node rows in the
-northeast corner (run s6). The model centres a 25 um lattice on the die. A
+northeast corner (run s7). The model centres a 25 um lattice on the die. A
 slice pitch that is a multiple of 50 um puts every slice at the same offset to
 a common lattice, and where that offset is the model's the figure holds for
 all four. Otherwise the chip runs its own drop analysis with the block's grid
@@ -261,7 +261,7 @@ What rests on estimates
 - The SRAMs have a typical view only, which serves every corner with 10%
   derates on their arcs. Paths through the macros, the macro power and the
   IR drop are estimates. The hand-off power table gives the macros 26.9 mW
-  at full load from these views alone (run s6).
+  at full load from these views alone (run s7).
 - The kit has one set of extraction rules, so the slow and fast SPEF come
   from one extraction, the typical model reads the slow file, and no RC
   corner is represented.
@@ -274,6 +274,6 @@ What rests on estimates
 - The block was not timed flat inside a chip. Flat timing can read hold
   inside a block a few ps worse than the block alone. The flow repairs hold
   to a 5 ps margin, but the sign-off run reads the worst hold slack at FF as
-  +3.2 ps (run s6), so the chip's flat timing must be checked for hold inside
+  +3.2 ps (run s7), so the chip's flat timing must be checked for hold inside
   the slices.
 - Pin positions and the scan order hold for the release run only.
