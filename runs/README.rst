@@ -16,13 +16,20 @@ s3     0ce0c55   sign-off, full    +27.0     0      +4.0 (FF)    0         0    
 r3     4bfb7ee   final, GDS        +7.0      0      +5.1 (FF)    0         0      13,417    72,218  ``08-second-reading.rst``
 s4     6856d4c   sign-off, full    +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``08-second-reading.rst``
 s5     928084b   sign-off, full    +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``08-second-reading.rst``
+s6     ca80f5a   sign-off, clone   +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
+s7     abbe722   sign-off, clone   +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
+s8     abbe722   release bars      +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
 same routed database, r1 with the flow's own extraction and s1 with the
 sign-off command's, and so do r2 and s3, and r3 with s4 and s5. s3 gave
 SIGNOFF PASS on the RTL frozen at eb62e3c. s4 failed its gate-level runs on
-a bench fault, and s5 ran after the fix.
+a bench fault, and s5 ran after the fix. Runs s6 and s7 are ``make signoff``
+on a fresh clone, each with its own flow. Both rebuilt the layout of r3 with
+the same cells and slacks, and the files of s7 are byte for byte those of
+s6. s8 is the release bars on the build of s7. s7, with its power run w3,
+is the release run of 1.0, and ``runs/layout.png`` is its picture.
 
 The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``,
