@@ -5,7 +5,7 @@ all: handoff
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/power.mk
 
 # CONTINUOUS INTEGRATION
@@ -19,7 +19,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-layout:
-	$(MAKE) -j1 flow-ci detail_place eqcheck signoff-early ci-checks
+	$(MAKE) -j1 flow-ci detail_place equivalence signoff-early ci-checks
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function

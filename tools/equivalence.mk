@@ -17,7 +17,7 @@ EQCHECK_LIBS := $(foreach flavour,LVT RVT SLVT, \
     $(foreach group,AO OA SIMPLE,$(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(filter-out %SIMPLE_LVT_SS_nldm_211120.lib.gz,$(EQCHECK_BOX_LIBS))
 
-.PHONY: eqcheck eqcheck-placed eqcheck-bad
+.PHONY: equivalence equivalence-placed equivalence-bad
 
 # Prepares a run folder: the reference without the scan outputs, the stages of
 # synthesis as hints, the netlist of a stage and the job. Inputs sit one folder
@@ -50,19 +50,19 @@ define eqcheck_proof
 	@test "$$(cat $(EQCHECK_ROOT)/$(1)/exit.txt)" = 0
 endef
 
-eqcheck: global_place
+equivalence: global_place
 	$(call eqcheck_proof,global_place,global_place)
 
-eqcheck-placed: detail_place
+equivalence-placed: detail_place
 	$(call eqcheck_proof,detail_place,detail_place)
 
 # An inverter is added in front of one output port of the placed netlist. The
 # check must find the difference (exit 1), so a proof, no answer or a refusal
 # all fail this target.
-eqcheck-bad: global_place
+equivalence-bad: global_place
 	$(call eqcheck_inputs,bad,global_place,$(EQCHECK_BAD_BUDGET))
 	python3 tests/cases/bad_equivalence_inverted_output.py $(EQCHECK_ROOT)/bad/in/net.v
 	$(call eqcheck_job,bad)
 	@if [ "$$(cat $(EQCHECK_ROOT)/bad/exit.txt)" != 1 ]; then \
-	  echo "eqcheck-bad: the check did not find the added inverter"; exit 1; fi
-	@echo "eqcheck-bad: the added inverter was found as it should be"
+	  echo "equivalence-bad: the check did not find the added inverter"; exit 1; fi
+	@echo "equivalence-bad: the added inverter was found as it should be"
