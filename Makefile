@@ -1,12 +1,13 @@
 .PHONY: all ci ci-function ci-layout ci-checks signoff
 
-all: handoff
+all: handoff eco-handoff
 
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include tools/power.mk
+include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
 
@@ -28,13 +29,19 @@ ci-checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths 
 
 # SIGN-OFF
 
-# Every level from the committed files to GDS, then the sign-off command and
-# the project's own checks. The checks read the flow's files without naming
-# them as prerequisites, so the views are built first and the rest may then
-# run side by side under -j. -k lets each run report even after a miss.
+# Release 1.0 from the committed files to GDS, then its ECO for release 1.1,
+# then the sign-off command and the project's own checks on each. The checks
+# read the flow's files without naming them as prerequisites, so the views are
+# built first and the rest may then run side by side under -j. The two levels
+# take turns, because two sign-off runs at once do not fit in the machine's
+# memory. -k lets each run report even after a miss.
 signoff:
 	$(MAKE) views
+	$(MAKE) eco-views
+	status=0; \
 	$(MAKE) -k signoff-run checks check-clock check-scan power handoff \
 	  VT_STAGE=final CLOCK_STAGE=final RESET_X_NETLIST=$(BUILD_DIR)/final/final.v RESET_PATHS_STAGE=final \
 	  FLOORPLAN_STAGES="global_place detail_place final" \
-	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef
+	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef || status=1; \
+	$(MAKE) -k eco-signoff-run eco-checks eco-power eco-handoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	exit $$status

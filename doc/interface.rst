@@ -93,6 +93,8 @@ Offset  Name               Type  Reset         Fields
 0x0024  DEC_STATUS         RO    0             [12:0] next line to decode,
                                                [16] last header's frame parity,
                                                [17] stopped on a header error
+0x0028  STRESS_SAT         RO    0             [23:0] saturated updates of the
+                                               last update frame (release 1.1)
 0x0100  ZONE_WEIGHT[i]     RW    0             i = 0 to 35, byte b is the weight
                                                of zone 4i+b, zone = 8 zy + zx
 0x0200  INC_TABLE[c][j]    RW    0             at 0x0200 + 0x80 c + 4 j:
@@ -105,6 +107,19 @@ Offset  Name               Type  Reset         Fields
 ======  =================  ====  ============  ===================================
 
 Entries ``j >= INC_DEPTH`` of an increment table read 0 and ignore writes.
+
+``STRESS_SAT`` (new in release 1.1) counts the subpixel updates of the last
+completed update frame whose sum ``s + inc`` exceeded 0xFFFF and was held at
+0xFFFF (``doc/spec.rst``, stress update). The count stops at 0xFF_FFFF, and
+bits [31:24] read 0. It loads once per update frame, at the core edge at which
+the entry of the frame's last pixel (``x = 1919`` of line ``FRAME_LINES - 1``)
+reaches the encoder, and never on a frame without updates, so a read during
+an update frame returns the previous update frame's count. Late entries of
+underflowed pixels carry no increment and are never counted. A frame whose
+write stream is abandoned before its last pixel's entry reaches the encoder
+(``STATUS.wr_abort``) leaves the register as it was, since the frame's updates
+are discarded with its stream. An abandon after that point, while the frame's
+last words drain, comes after the register has loaded. A core reset clears it.
 ``BRIDGE_STATUS[0]`` follows the core reset through a synchronizer even while
 the fabric side is in reset, so it reads 1 after power-up and the true core
 state after a fabric reset alone. ``upd_once`` clears itself at the first
@@ -123,7 +138,11 @@ acknowledge with the read data, an error bit and the same sequence bit. The
 fabric side ends the AHB transfer (``ahb_hreadyout`` high, OKAY or the
 two-cycle ERROR) only on an acknowledge that matches its sequence bit, then
 drops the request, toggles the sequence bit and waits for the acknowledge to
-fall. A register access takes 5 or 6 wait states. Unaligned addresses end
+fall. A register access takes 5 or 6 wait states. The request rises at the
+first ``fab_clk`` edge after the address phase, and the core takes a read's
+data at the fourth ``core_clk`` edge after that: two synchronizer stages, the
+accept and the response. Where the synchronizer takes the request one cycle
+late, the data is taken one edge later. Unaligned addresses end
 with ERROR. After a fabric reset the sequence bit starts as the inverse of
 the last acknowledge seen, so the first request is always new.
 
@@ -167,6 +186,13 @@ CTRL write that clears ``plane_en`` while the     Words taken up to the cycle in
 node DMA is offering words                        the write are dropped with the rows.
 Header error while the encoder is in an update    The stream is abandoned in the next cycle. Words
 frame                                             already sent stay sent.
+``STRESS_SAT`` read during an update frame        Returns the previous update frame's count (new in
+                                                  release 1.1).
+``STRESS_SAT`` read whose data is taken at the    Returns the previous count. The register loads at
+edge at which the register loads                  the fifth core edge after the one that takes the
+                                                  frame's last pixel at ``pix_in``, and a read taken
+                                                  one edge later returns the new count (new in
+                                                  release 1.1).
 ================================================  ====================================================
 
 Resets

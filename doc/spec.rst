@@ -169,6 +169,14 @@ table replaces the power law of Image Retention Compensation Based on Thermal
 Diffusion, section 3.1. The input level is used because it is known at stage
 1, next to the stress FIFO.
 
+From release 1.1 the slice counts the updates of each update frame in which
+``s + inc`` exceeds 65535 and ``new`` is held at 65535. Stage 3 keeps one flag
+per subpixel beside the new stress, the encoder adds the flags of each entry
+that it takes into a 24-bit running count, and the frame's last entry loads
+the total into ``STRESS_SAT`` (``doc/interface.rst``). A slice that clips many
+updates has reached the end of its compensation range, and firmware uses the
+count to judge panel wear and to rescale zone weights.
+
 Frames and updates
 ------------------
 
@@ -529,4 +537,32 @@ changed the RTL after freeze: the encoder abandons the write stream on a
 header error, the node loader waits for ``CTRL.plane_en``, and each reset
 synchronizer takes assertion as well as release. The ports and the
 outline did not change.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 is signed off and in the chip, so a later change is made as a
+block owner makes a late change. The RTL, testbench and scripts of 1.0 stay
+as they are, and ``make`` still builds the 1.0 database and views. The change
+itself is a patch in ``eco/``, which make applies to a copy of the RTL, model
+and testbench. A scripted stage then takes 1.0's final database to the new
+netlist:
+
+- the patched RTL is synthesized with the 1.0 script, with its operators
+  built as in the 1.0 netlist where they are the same;
+- the registers, clock gates and ports take the signals of the new netlist,
+  and the logic that still serves stays, so only the changed registers' cones
+  come in as new gates;
+- the new flops become scan flops and join the nearest core chain as one
+  stretch;
+- every 1.0 cell is held in place, new cells take free sites, and only the
+  touched nets are routed again;
+- setup, hold, slew and capacitance are repaired locally. A 1.0 cell on a
+  path that still misses may change to the SLVT cell of the same footprint.
+
+The ECO has its own sign-off configuration with the same limits. Its
+``[frozen]`` table holds 1.0's ports, pins, pin order, outline, placement and
+clock tree, with each exception listed, and its own targets are that no 1.0
+cell moves and that the cells added stay within a bound derived from the
+patch's synthesized size.
 
