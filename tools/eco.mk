@@ -108,7 +108,7 @@ $(ECO_DIR)/final/final.shift.sdc: $(ECO_DIR)/final/final.odb flow/views.tcl cons
 	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=slow VIEW_MODE=shift $(call ECO_TIMED,views_shift) $(ROUTER) flow/views.tcl \
 	  > $(ECO_LOGS)/views_shift.log 2>&1 || (tail -30 $(ECO_LOGS)/views_shift.log; exit 1)
 
-eco-views: $(ECO_DIR)/final/final.gds $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/final/final.$(corner).lib) \
+eco-views: $(ECO_DIR)/final/eco_cells.png $(ECO_DIR)/final/final.gds $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/final/final.$(corner).lib) \
            $(ECO_DIR)/final/final.shift.sdc
 
 # HAND-OFF
@@ -191,3 +191,37 @@ eco-unit-bad: $(ECO_SRC)/patched
 # The sign-off command's function checks on the patched RTL and testbench.
 eco-function: $(ECO_SRC)/patched
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out build/signoff/eco_function
+
+# DRC WINDOWS
+
+# The sign-off DRC draws a fifth of the die's windows at random, and --seed
+# draws others. ECO_DRC_SEEDS runs it once a seed on the ECO's GDS, and the
+# coverage lists which of the windows with new or rerouted cells were drawn,
+# by those runs and by the full sign-off run.
+ECO_DRC_SEEDS ?= 2 3 4 5
+PYTHON_EXE ?= /opt/eda/bin/python3
+ECO_DRC_RUNS = $(ECO_SIGNOFF_OUT) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_$(seed))
+
+.PHONY: eco-windows eco-drc-seeds eco-drc-coverage eco-picture
+
+$(ECO_DIR)/eco/windows.txt: $(ECO_DIR)/final/final.def $(BUILD_DIR)/final/final.def flow/eco_windows.py
+	python3 flow/eco_windows.py $(BUILD_DIR)/final/final.def $(ECO_DIR)/final/final.def $@
+
+eco-windows: $(ECO_DIR)/eco/windows.txt
+
+build/signoff/eco_drc_%: eco-views
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only drc --seed $* --out $@
+
+eco-drc-seeds: $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_$(seed))
+
+eco-drc-coverage: $(ECO_DIR)/eco/windows.txt
+	$(PYTHON_EXE) flow/drc_coverage.py $< $(ECO_DIR)/eco/drc_coverage.txt $(ECO_DRC_RUNS)
+
+# PICTURE
+
+# The new cells alone, with the SRAMs, on the final layout.
+$(ECO_DIR)/final/eco_cells.png: $(ECO_DIR)/final/final.odb flow/eco_picture.tcl
+	BUILD_DIR=$(ECO_DIR) CELL_LIST=$(ECO_DIR)/eco/added_cells.txt PICTURE_FILE=$@ $(PICTURE) flow/eco_picture.tcl \
+	  > $(ECO_LOGS)/eco_picture.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_picture.log; exit 1)
+
+eco-picture: $(ECO_DIR)/final/eco_cells.png
