@@ -1,4 +1,4 @@
-.PHONY: all ci ci-function ci-layout ci-checks signoff
+.PHONY: all ci ci-function ci-layout ci-checks ci-eco signoff
 
 all: handoff eco-handoff
 
@@ -14,10 +14,11 @@ include tools/eco.mk
 # Sign-off's function checks, the flow through global placement with its own
 # stops, equivalence of that netlist with the RTL, sign-off's early checks on
 # the placed DEF, and the floorplan, scan and reset rules with their bad cases.
-# The function checks share nothing with the layout part and run beside it.
+# The function checks of both releases share nothing with the layout part and
+# run beside it.
 # The layout part keeps its order, because its checks read the stages' files.
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function ci-layout ci-eco
 
 ci-layout:
 	$(MAKE) -j1 flow-ci detail_place equivalence signoff-early ci-checks
@@ -26,6 +27,11 @@ ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci-checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths check-bad
+
+# The release 1.1 change: sign-off's function checks on the patched RTL and
+# testbench, and the unit test of the count with its bad case.
+ci-eco:
+	$(MAKE) -j1 eco-function eco-unit eco-unit-bad
 
 # SIGN-OFF
 

@@ -183,3 +183,70 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        219 slots and at the derived worst case of 226. The first overflows,
        with a credit of 752, and is flagged. The others send all 1,728 and
        1,730 words (``runs/09-open-bench-items.rst``).
+
+Release 1.1 change
+------------------
+
+The change of release 1.1 (``STRESS_SAT``, ``doc/spec.rst``, Release 1.1 ECO)
+was reviewed the same way, from the requirements, the new parts of the plan
+and the patch, by working cases through the RTL and through short simulations
+of its own. Each finding stands below with what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Frame B's write DMA stalls from pixel 1,828 of its last line. The
+       count loads at B's last entry and the stream is abandoned three
+       cycles later; with the stall one pixel earlier the abandon comes
+       first and the count stays A's. Both end with ``wr_abort``, and
+       firmware cannot tell which frame the count belongs to.
+     - low
+     - No RTL change: the count loads with the frame's last entry, as the
+       plan states. The interface now says that after ``wr_abort`` the
+       count may be that frame's or the one before, and that firmware
+       discards it with the stream.
+     - Testbench run ``test=write_stall`` checks an abandon before the
+       last entry (count kept). An abandon after it is not driven by any
+       run.
+   * - R13
+     - The next frame's line 0 header is bad and the decoder reads it ahead
+       at pixel 1,894 of an update frame's last line. The RTL abandons the
+       stream and keeps the count; the reference model abandoned only at the
+       next frame's first pixel, expected the count to load and 40 more words.
+     - low
+     - The model abandons at the decoder's read of the bad header, also when
+       that read reaches into the next frame.
+     - @R13@
+   * - R14
+     - The last pixel of a frame underflows. The count loads when its late
+       entry reaches the encoder, about 160 cycles later than the interface's
+       rule of five edges after the last pixel at ``pix_in``.
+     - low
+     - The interface gives both cases.
+     - Testbench run ``test=underflow`` compares the count with the model
+       after such frames. No read is aimed at the late load edge.
+   * - R15
+     - ``ID`` still reads 0x05C0_0100, so firmware cannot tell release 1.1
+       from 1.0 by it.
+     - low
+     - No change: the release may change no other register. 0x0028 answers
+       ERROR in 1.0 and OKAY in 1.1, which ``doc/integration.rst`` gives as
+       the probe.
+     - Testbench run ``test=firmware`` reads 0x0028 (OKAY, reset value 0,
+       writes ignored) and 0x002C (ERROR).
+   * - R16
+     - The ECO script claimed that the new clock gates keep their flops
+       within the released insertion delay and skew. Their flops are the
+       latest leaves: 299.1 ps and 66.6 ps of skew at SS against 288.4 ps
+       and 56.0 ps in 1.0.
+     - low
+     - The comment gives the figures. Both stay within the limits of
+       350 ps and 80 ps.
+     - Project check ``check-clock`` on the ECO database.

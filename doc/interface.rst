@@ -115,11 +115,14 @@ bits [31:24] read 0. It loads once per update frame, at the core edge at which
 the entry of the frame's last pixel (``x = 1919`` of line ``FRAME_LINES - 1``)
 reaches the encoder, and never on a frame without updates, so a read during
 an update frame returns the previous update frame's count. Late entries of
-underflowed pixels carry no increment and are never counted. A frame whose
-write stream is abandoned before its last pixel's entry reaches the encoder
-(``STATUS.wr_abort``) leaves the register as it was, since the frame's updates
-are discarded with its stream. An abandon after that point, while the frame's
-last words drain, comes after the register has loaded. A core reset clears it.
+underflowed pixels carry no increment and are never counted, and where the
+last pixel underflowed its late entry loads the register. A frame whose write
+stream is abandoned (``STATUS.wr_abort``) before its last pixel's entry
+reaches the encoder leaves the register as it was. An abandon at that edge or
+later, while the frame's last words drain, comes after the register has
+loaded. Firmware that sees ``wr_abort`` for an update frame therefore cannot
+tell whether ``STRESS_SAT`` holds that frame's count or the one before, and
+discards the count with the stream. A core reset clears the register.
 ``BRIDGE_STATUS[0]`` follows the core reset through a synchronizer even while
 the fabric side is in reset, so it reads 1 after power-up and the true core
 state after a fabric reset alone. ``upd_once`` clears itself at the first
@@ -188,11 +191,12 @@ Header error while the encoder is in an update    The stream is abandoned in the
 frame                                             already sent stay sent.
 ``STRESS_SAT`` read during an update frame        Returns the previous update frame's count (new in
                                                   release 1.1).
-``STRESS_SAT`` read whose data is taken at the    Returns the previous count. The register loads at
-edge at which the register loads                  the fifth core edge after the one that takes the
-                                                  frame's last pixel at ``pix_in``, and a read taken
-                                                  one edge later returns the new count (new in
-                                                  release 1.1).
+``STRESS_SAT`` read whose data is taken at the    Returns the previous count, and a read taken one
+edge at which the register loads                  edge later the new count. The register loads at
+                                                  the fifth core edge after the one that takes the
+                                                  frame's last pixel at ``pix_in``, or, where that
+                                                  pixel underflowed, when its late entry reaches the
+                                                  encoder (new in release 1.1).
 ================================================  ====================================================
 
 Resets

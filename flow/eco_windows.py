@@ -1,12 +1,14 @@
-"""Lists the 10 um windows of the die that an ECO touched.
+"""Lists the DRC windows of the die that an ECO touched.
 
-A window counts when a cell in it is new or has another master, or when a
-wire of a net whose routing changed passes through it. Windows are numbered
-by column and row from the die's lower left corner, as the sign-off DRC
-draws them.
+The die is cut into windows of about 10 um, as many columns and rows as 10 um
+steps cover it, of equal size (23 by 16 on this die). A window counts when a
+cell whose origin lies in it is new or has another master, or when a wire of
+a net whose routing changed passes through it. Windows are numbered by
+column and row from the die's lower left corner.
 
 usage: eco_windows.py RELEASED.def ECO.def OUT.txt
 """
+import math
 import re
 import sys
 
@@ -53,9 +55,16 @@ def read_def(path):
     return units, die, cells, routes
 
 
+def grid(units, die):
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    return math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM), width, height
+
+
 def window(x, y, units, die):
-    column = int((x - die[0]) / units // WINDOW_UM)
-    row = int((y - die[1]) / units // WINDOW_UM)
+    columns, rows, width, height = grid(units, die)
+    column = min(columns - 1, max(0, int((x - die[0]) / units / (width / columns))))
+    row = min(rows - 1, max(0, int((y - die[1]) / units / (height / rows))))
     return column, row
 
 
@@ -94,12 +103,13 @@ for name, route in eco_routes.items():
             continue
         touched.setdefault(window(last_x, last_y, units, die), set()).add('wire')
 
-columns = int((die[2] - die[0]) / units // WINDOW_UM) + 1
-rows = int((die[3] - die[1]) / units // WINDOW_UM) + 1
+columns, rows, width, height = grid(units, die)
 with open(out_file, 'w') as out:
     out.write(f'# {cells_new} new cells, {cells_changed} with another master, {nets_changed} nets rerouted\n')
-    out.write(f'# {len(touched)} of {columns * rows} windows of {WINDOW_UM:g} um: column row x_um y_um kinds\n')
+    out.write(f'# {len(touched)} of {columns * rows} windows of {width / columns:.3f} x {height / rows:.3f} um: '
+              'column row x_um y_um kinds\n')
     for (column, row), kinds in sorted(touched.items()):
-        out.write(f'{column} {row} {column * WINDOW_UM:g} {row * WINDOW_UM:g} {",".join(sorted(kinds))}\n')
+        out.write(f'{column} {row} {column * width / columns:.3f} {row * height / rows:.3f} '
+                  f'{",".join(sorted(kinds))}\n')
 print(f'{len(touched)} of {columns * rows} windows touched; {cells_new} new cells, '
       f'{cells_changed} with another master, {nets_changed} nets rerouted')

@@ -87,12 +87,23 @@ puts $report "port_loads_moved_behind_buffers $moved_loads"
 
 # NEW CLOCK GATES
 
-# A new clock gate drives its flops without a tree below it, so it takes a
-# drive strength that keeps the clock slew of a 24-flop group within limits.
+# The netlist change hangs a new clock gate on a leaf net of the released
+# tree. Released clock gates hang one level higher, on the net that feeds the
+# leaf buffers, and drive up to 32 flops themselves, so the new gates move up
+# to that net and take the largest drive, for their 24 flops each. Their
+# flops then lie about 11 ps behind the latest released ones, within the
+# limits of insertion delay and skew.
 foreach inst [$block getInsts] {
   if { [dict exists $start [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]] } { continue }
-  $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
-  puts $report "clock_gate [$inst getName] ICGx4_ASAP7_75t_L"
+  $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[$clock_pin getNet] getFirstOutput]
+  if { $leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]] } {
+    set trunk [[[$leaf getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $trunk
+  }
+  puts $report "clock_gate [$inst getName] ICGx8DC_ASAP7_75t_L on [[$clock_pin getNet] getName]"
 }
 
 # SCAN FLOPS
@@ -237,45 +248,12 @@ puts $chain_out "# chain position instance (SI from the QN before it: the data i
 dict for {chain names} $chains {
   set position 0
   foreach name $names {
+    regsub -all {\\([][])} $name {\1} name
     puts $chain_out "$chain $position $name"
     incr position
   }
 }
 close $chain_out
-
-# CLOCK BELOW NEW GATES
-
-# Each new clock gate feeds its flops through leaf buffers of the released
-# tree's kind, one for every six flops in order of place, put amid them. One
-# gate alone gives a slow clock edge at 24 flops.
-set leaves 0
-foreach inst [$block getInsts] {
-  if { [dict exists $start [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]] } { continue }
-  set gated [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if { [$iterm isInputSignal] } { lappend sinks [list $iterm {*}[center [$iterm getInst]]] }
-  }
-  set sinks [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
-  for { set first 0 } { $first < [llength $sinks] } { incr first 6 } {
-    set group [lrange $sinks $first [expr { $first + 5 }]]
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach sink $group {
-      lassign $sink iterm x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    set x [microns [expr { $sum_x / [llength $group] }]]
-    set y [microns [expr { $sum_y / [llength $group] }]]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
-      -buffer_name [$inst getName]_leaf -net_name [$gated getName]_leaf
-    incr leaves
-  }
-}
-puts $report "clock_leaf_buffers $leaves"
 
 # PLACEMENT AND ROUTING OF THE CHANGE
 
@@ -305,7 +283,9 @@ set setup_margin 0
 set hold_margin 5
 # Released cells on a path that still misses change to the SLVT cell of the
 # same function and drive. The flavours share their footprint and pins, so the
-# cell keeps its place and its wires.
+# cell keeps its place and its wires. Flops and clock gates stay LVT, as
+# everywhere in the block: only cells with a timing view of their SLVT twin
+# change.
 proc swap_to_slvt {} {
   set swapped 0
   set db [ord::get_db]
@@ -317,7 +297,7 @@ proc swap_to_slvt {} {
       set master [[$inst getMaster] getName]
       if { ![dict exists $::start [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] } { continue }
       set twin [$db findMaster ${stem}SL]
-      if { $twin eq "NULL" } { continue }
+      if { $twin eq "NULL" || [get_lib_cells -quiet */${stem}SL] eq "" } { continue }
       $inst swapMaster $twin
       incr swapped
     }
@@ -325,7 +305,7 @@ proc swap_to_slvt {} {
   return $swapped
 }
 
-for { set round 1 } { $round <= 4 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   with_test_ports_free { repair_design }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
@@ -377,15 +357,21 @@ set resized 0
 set moved 0
 set removed 0
 set present {}
+set added_out [open $build/eco/added_cells.txt w]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "CORE_SPACER" } { continue }
   set name [$inst getName]
   dict set present $name 1
-  if { ![dict exists $start $name] } { incr added ; continue }
+  if { ![dict exists $start $name] } {
+    incr added
+    puts $added_out "$name [[$inst getMaster] getName]"
+    continue
+  }
   lassign [dict get $start $name] master location orient
   if { [[$inst getMaster] getName] ne $master } { incr resized }
   if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } { incr moved }
 }
+close $added_out
 set removed_out [open $build/eco/removed_cells.txt w]
 dict for {name entry} $start {
   if { ![dict exists $present $name] } {
