@@ -223,7 +223,10 @@ of its own. Each finding stands below with what answers it.
      - low
      - The model abandons at the decoder's read of the bad header, also when
        that read reaches into the next frame.
-     - @R13@
+     - Testbench run ``test=header_abort``: a frame whose next frame's line 0
+       header is bad and read ahead, with 38 planted saturations. The stream
+       stops after 815 of 854 words and ``STRESS_SAT`` keeps the previous
+       frame's 26, in the RTL and the model. The old model fails it.
    * - R14
      - The last pixel of a frame underflows. The count loads when its late
        entry reaches the encoder, about 160 cycles later than the interface's

@@ -91,7 +91,7 @@ Offset  Name               Type  Reset         Fields
 0x0020  LUMA_WEIGHTS       RW    0             [7:0] wR, [15:8] wG, [23:16] wB,
                                                [31:24] wW
 0x0024  DEC_STATUS         RO    0             [12:0] next line to decode,
-                                               [16] last header's frame parity,
+                                               [16] last good header's parity,
                                                [17] stopped on a header error
 0x0028  STRESS_SAT         RO    0             [23:0] saturated updates of the
                                                last update frame (release 1.1)

@@ -1,7 +1,15 @@
 diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
 --- a/model/osc_ref_model_pkg.sv
 +++ b/model/osc_ref_model_pkg.sv
-@@ -18,6 +18,7 @@
+@@ -5,6 +5,7 @@
+ 
+   localparam int MaxLines = 24;
+   localparam int MaxNodeRows = 3;
++  localparam int HeaderMargin = 24;      // cycles before a line's end in which a bad header is refused
+   localparam logic [31:0] IdValue = 32'h05C0_0100;
+ 
+   // Register offsets
+@@ -18,6 +19,7 @@
    localparam logic [15:0] RegFrameCount = 16'h001C;
    localparam logic [15:0] RegLumaWeights = 16'h0020;
    localparam logic [15:0] RegDecStatus = 16'h0024;
@@ -9,7 +17,7 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
    localparam logic [15:0] RegZoneWeight = 16'h0100;
    localparam logic [15:0] RegIncTable = 16'h0200;
    localparam logic [15:0] RegAging = 16'h1000;
-@@ -62,6 +63,7 @@
+@@ -62,6 +64,7 @@
      logic update;
      logic [15:0] old_stress[4];
      logic [15:0] new_stress[4];
@@ -17,7 +25,21 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
    } pixel_t;
  
    class osc_ref_model;
-@@ -111,6 +113,13 @@
+@@ -101,18 +104,30 @@
+     stress_line_t line_stress;
+     osc_line_decoder decoder;
+     int decoded_lines;
++    int read_arrived;          // words the read DMA has handed to the core since the last restart
++    int read_taken;            // words the decoder has taken since the last restart
++    longint header_arrival;    // cycle at which the next line's header word arrived
+ 
+     // ENCODER
+ 
+     word_t write_expected[$];
+     logic write_enabled;
+     logic write_cut;           // the stream was abandoned, so only a prefix of write_expected may come
++    logic write_closing;       // the stream ends with the current line, whose words may come in part
+     osc_line_encoder encoder;
      stress_line_t new_image[MaxLines];
      int encoded_lines;
  
@@ -30,10 +52,15 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
 +
      // PIXEL STATE
  
++    longint cycle;
      int x;
-@@ -185,6 +194,10 @@
+     int y;
+     logic update_frame;
+@@ -184,7 +199,12 @@
+       write_expected.delete();
        write_enabled = 1'b0;
        write_cut = 1'b0;
++      write_closing = 1'b0;
        encoded_lines = 0;
 +      stress_sat = '0;
 +      sat_running = '0;
@@ -42,7 +69,17 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
        x = 0;
        y = 0;
        update_frame = 1'b0;
-@@ -262,6 +275,7 @@
+@@ -212,6 +232,9 @@
+       dec_stopped = 1'b0;
+       line_decoded = 1'b0;
+       decoded_lines = 0;
++      read_arrived = 0;
++      read_taken = 0;
++      header_arrival = cycle;
+     endfunction
+ 
+     // REGISTER MAP
+@@ -262,6 +285,7 @@
            RegFrameCount: data = {16'h0, frame_count};
            RegLumaWeights: data = luma_weights;
            RegDecStatus: data = {14'h0, dec_stopped, dec_parity, 3'b000, 13'(dec_line)};
@@ -50,7 +87,7 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
            default: data = '0;
          endcase
        end
-@@ -272,7 +286,7 @@
+@@ -272,7 +296,7 @@
        if (address[1:0] != 2'b00) begin
          return 1'b0;
        end
@@ -59,7 +96,7 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
          return 1'b1;
        end
        if (address >= RegZoneWeight && address < RegZoneWeight + 16'd144) begin
-@@ -388,7 +402,7 @@
+@@ -388,7 +412,7 @@
  
      function void compute(input logic [47:0] data, input int px, input int py, input logic [15:0] stress[4],
                            input logic alternative, output logic [47:0] out, output logic [15:0] updated[4],
@@ -68,7 +105,7 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
        logic [31:0] control;
        logic [31:0] weights;
        logic [7:0] weight;
-@@ -403,9 +417,12 @@
+@@ -403,9 +427,12 @@
          logic [11:0] level;
          int index;
          logic [31:0] entry;
@@ -82,7 +119,67 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
          if (control[CtrlCompEn]) begin
            logic [15:0] gain;
            longint plane;
-@@ -474,6 +491,7 @@
+@@ -451,10 +478,10 @@
+         return;
+       end
+       result = decoder.decode(read_stream, dec_line, line_stress);
++      // DEC_STATUS keeps the parity of the last header that matched
+       if (result == DecodeBadHeader) begin
+         status[StatusHdrError] = 1'b1;
+         dec_stopped = 1'b1;
+-        dec_parity = decoder.header_parity;
+         return;
+       end
+       if (result != DecodeOk) begin
+@@ -465,6 +492,47 @@
+       dec_line = (dec_line + 1) % int'(frame_lines[12:0]);
+       decoded_lines++;
+       line_decoded = 1'b1;
++      read_taken += decoder.taken;
++      if (read_arrived > read_taken) begin
++        header_arrival = cycle;
++      end
++    endfunction
++
++    function void read_word_arrived();
++      if (read_arrived == read_taken) begin
++        header_arrival = cycle;
++      end
++      read_arrived++;
++    endfunction
++
++    // The decoder checks the next line's header once it has issued the current line, which it does up to 32
++    // pixels ahead, or else when the header arrives. A bad header already in the read buffer thus stops it
++    // before the line's last entry reaches the encoder, and an update frame's stream is cut there, with the
++    // line's words still coming in part. That holds for the next frame's line 0 header too, so the frame never
++    // loads STRESS_SAT. A header that arrives in the blanking after a frame has no effect on that frame.
++    function void read_ahead();
++      word_t header;
++      logic line_end;
++      if (dec_stopped || !ctrl[CtrlDecEn] || !line_decoded || read_arrived <= read_taken
++          || read_stream.size() == 0) begin
++        return;
++      end
++      header = read_stream[0];
++      if (header[15:0] == Marker && header[29:17] == 13'(dec_line)) begin
++        return;
++      end
++      line_end = x < LinePixels;
++      if (line_end && cycle - header_arrival < HeaderMargin) begin
++        fault($sformatf("stimulus: the bad header after line %0d came %0d cycles before the line's last pixel",
++                        y, cycle - header_arrival));
++      end
++      status[StatusHdrError] = 1'b1;
++      dec_stopped = 1'b1;
++      if (update_frame && write_enabled && (line_end || y != int'(frame_lines[12:0]) - 1)) begin
++        status[StatusWrAbort] = 1'b1;
++        write_cut = 1'b1;
++        write_closing = 1'b1;
++      end
+     endfunction
+ 
+     // One core cycle at the pixel input
+@@ -474,10 +542,12 @@
        logic [15:0] zero[4];
        logic [15:0] updated[4];
        logic [15:0] updated_other[4];
@@ -90,7 +187,30 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
        logic [47:0] other;
        logic [13:0] weighted;
        logic [13:0] weighted_other;
-@@ -518,11 +536,12 @@
+ 
++      cycle++;
+       pixel.valid = valid;
+       pixel.sol = sol;
+       pixel.sof = sof;
+@@ -485,6 +555,9 @@
+         if (pending && pending_address >= RegAging && pending_address < RegAging + 16'h1000) begin
+           aging_landing = 1'b1;
+         end
++        if (x == LinePixels) begin
++          read_ahead();
++        end
+         return pixel;
+       end
+ 
+@@ -494,6 +567,7 @@
+         ctrl[CtrlUpdOnce] = 1'b0;
+         if (update_frame) begin
+           write_enabled = 1'b1;
++          write_closing = 1'b0;
+         end
+         y = 0;
+         x = 0;
+@@ -518,11 +592,12 @@
        pixel.update = update_frame;
        pixel.forced = !line_decoded && ctrl[CtrlDecEn];
        pixel.old_stress = stress;
@@ -107,7 +227,17 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
            ambiguous++;
            fault($sformatf("pixel (%0d, %0d) depends on the moment of the write to 0x%04h", x, y, pending_address));
          end
-@@ -557,6 +576,9 @@
+@@ -542,6 +617,9 @@
+           end
+         end
+       end
++      if (x == LinePixels - 1) begin
++        read_ahead();
++      end
+       x++;
+       return pixel;
+     endfunction
+@@ -557,6 +635,9 @@
            underflow_count++;
          end
        end
@@ -117,8 +247,14 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
        if (pixel.update && pixel.y < MaxLines) begin
          new_image[pixel.y][pixel.x] = starved ? pixel.old_stress : pixel.new_stress;
          if (pixel.x == LinePixels - 1 && write_enabled) begin
-@@ -569,10 +591,33 @@
+@@ -567,18 +648,48 @@
+           encoded_lines++;
+         end
        end
++      if (pixel.update && pixel.x == LinePixels - 1 && write_closing) begin
++        write_enabled = 1'b0;
++        write_closing = 1'b0;
++      end
      endfunction
  
 -    function void overflow();
@@ -132,7 +268,8 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
 +      end
 +      sum = 25'(sat_running) + 25'(starved ? 0 : $countones(pixel.saturated));
 +      sat_running = sum[24] ? 24'hFF_FFFF : sum[23:0];
-+      if (pixel.x == LinePixels - 1 && pixel.y == int'(frame_lines[12:0]) - 1 && write_enabled) begin
++      if (pixel.x == LinePixels - 1 && pixel.y == int'(frame_lines[12:0]) - 1 && write_enabled
++          && !write_closing) begin
 +        sat_before = stress_sat;
 +        stress_sat = sat_running;
 +        sat_loaded = 1'b1;
@@ -144,6 +281,7 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
 +    function void overflow(input logic before_last);
        status[StatusWrAbort] = 1'b1;
        write_enabled = 1'b0;
++      write_closing = 1'b0;
        write_expected.delete();
 +      if (before_last && sat_loaded) begin
 +        stress_sat = sat_before;
@@ -152,6 +290,13 @@ diff -ruN a/model/osc_ref_model_pkg.sv b/model/osc_ref_model_pkg.sv
      endfunction
  
      // A decoder stopped in an update frame ends its write stream somewhere in the lines already queued
+     function void abandon_write();
+       status[StatusWrAbort] = 1'b1;
+       write_enabled = 1'b0;
++      write_closing = 1'b0;
+       write_cut = 1'b1;
+     endfunction
+ 
 diff -ruN a/rtl/osc_ahb_bridge.sv b/rtl/osc_ahb_bridge.sv
 --- a/rtl/osc_ahb_bridge.sv
 +++ b/rtl/osc_ahb_bridge.sv
@@ -563,7 +708,15 @@ diff -ruN a/tb/osc_sat_count_tb.sv b/tb/osc_sat_count_tb.sv
 diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
 --- a/tb/spittal_osc_tb.sv
 +++ b/tb/spittal_osc_tb.sv
-@@ -1152,15 +1152,19 @@
+@@ -473,6 +473,7 @@
+         void'(rd_gapped.pop_front());
+         rd_sent++;
+         rd_offer = 1'b0;
++        model.read_word_arrived();
+       end
+     end
+   endfunction
+@@ -1152,15 +1153,19 @@
      end
    endtask
  
@@ -587,7 +740,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      end
      for (int y = 0; y < lines && !pixels_blocked; y++) begin
        drive_line(y, period, y == 0, gap_mode);
-@@ -1213,6 +1217,7 @@
+@@ -1213,6 +1218,7 @@
      reg_check(RegFrameCount);
      reg_check(RegCtrl);
      reg_check(RegIrqEn);
@@ -595,7 +748,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      if (ahb_irq !== model.irq()) begin
        fail($sformatf("ahb_irq %b with STATUS %h and IRQ_EN %h", ahb_irq, model.status, model.irq_en));
      end
-@@ -1248,6 +1253,123 @@
+@@ -1248,6 +1254,123 @@
      write_zone_weights(32'h80FF_4020, 32'hC060_10A0);
    endtask
  
@@ -719,7 +872,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
    // TESTS
  
    task automatic video_frames(input int lines, input int period, input int frames, input logic [31:0] control);
-@@ -1470,11 +1592,12 @@
+@@ -1470,11 +1593,12 @@
        logic [47:0] out;
        logic [15:0] updated[4];
        logic [15:0] stress[4];
@@ -733,7 +886,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
        for (int c = 0; c < 4; c++) begin
          planned[x][c] = updated[c];
        end
-@@ -1523,8 +1646,13 @@
+@@ -1523,8 +1647,13 @@
        if (!wr_closed) begin
          fail("no wr_abort interrupt after the overflow");
        end
@@ -749,7 +902,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      end else if (credit_max > CreditLimit) begin
        fail($sformatf("stimulus: the write credit reached %0d", credit_max));
      end else if (wr_closed) begin
-@@ -1533,6 +1661,7 @@
+@@ -1533,6 +1662,7 @@
      end
      drain(4000);
      reg_check(RegStatus);
@@ -757,7 +910,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      stream_verdict(good, status);
      if (good == overflow_expected) begin
        fail({"firmware's rule: stream ", verdict_name(good)});
-@@ -1573,11 +1702,16 @@
+@@ -1573,11 +1703,16 @@
      cut_step = -1;
      stall_frame(SinkPlan, 1'b0, occupancy, status);
      $display("write stall of 64 cycles: %0d low at the peak word, credit max %0d", peak_low, credit_max);
@@ -774,7 +927,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      stall_frame(SinkFree, 1'b0, occupancy, status);
      check_quiet_status();
    endtask
-@@ -1588,7 +1722,7 @@
+@@ -1588,7 +1723,7 @@
      wait_bridge();
  
      // Reset values
@@ -783,7 +936,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
        reg_check(address);
      end
      reg_check(RegZoneWeight);
-@@ -1613,6 +1747,8 @@
+@@ -1613,6 +1748,8 @@
      reg_check(RegFrameCount);
      reg_write(RegDecStatus, 32'hFFFF_FFFF);
      reg_check(RegDecStatus);
@@ -792,7 +945,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      reg_write(RegZoneSum + 16'h8, 32'h5555_5555);
      reg_check(RegZoneSum + 16'h8);
      reg_write(RegZoneInfo, 32'hFFFF);
-@@ -1635,8 +1771,8 @@
+@@ -1635,8 +1772,8 @@
      reg_check(RegUnderflowCount);
  
      // Errors
@@ -803,7 +956,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      expect_response(1'b0, 16'h00FC, 32'h0, Word, Error);
      expect_response(1'b0, RegZoneWeight + 16'd144, 32'h0, Word, Error);
      expect_response(1'b1, RegZoneWeight + 16'd144, 32'h1, Word, Error);
-@@ -1737,6 +1873,9 @@
+@@ -1737,6 +1874,9 @@
      drain(4000);
      check_zone_row();
      check_quiet_status();
@@ -813,7 +966,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
  
      // Pass-through, and aging without planes, on the updated stress
      next_images_from_update(2);
-@@ -1746,6 +1885,7 @@
+@@ -1746,6 +1886,7 @@
      wait_core(800);
      run_frame(2, 2100, 2);
      drain(2000);
@@ -821,7 +974,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      set_control(32'h03);
      for (int y = 0; y < 2; y++) begin
        frame_pixels[y] = patterns::extreme_pixels(y, 9);
-@@ -1911,23 +2051,39 @@
+@@ -1911,23 +2052,39 @@
      reg_check(RegStatus);
    endtask
  
@@ -863,7 +1016,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
  
      index = int'(stress_image[1][700][1][15:8]);
      old_entry = model.aging[1][index];
-@@ -1939,6 +2095,8 @@
+@@ -1939,6 +2096,8 @@
        run_frame(2, 2010, 0);
        begin
          realtime asserted;
@@ -872,7 +1025,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
          wait_pixel(0, 300);
          fork
            begin
-@@ -1968,7 +2126,7 @@
+@@ -1968,7 +2127,7 @@
          pixels_blocked = 1'b1;
          begin
            logic taken;
@@ -881,7 +1034,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
            if (!taken) begin
              fail("address phase after the core reset not taken");
            end
-@@ -1989,7 +2147,7 @@
+@@ -1989,7 +2148,7 @@
      wr_matched = 0;
  
      // Registers back at reset values, tables kept, the waiting write lost
@@ -890,7 +1043,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
        reg_check(address);
      end
      for (int c = 0; c < 4; c++) begin
-@@ -2011,13 +2169,21 @@
+@@ -2011,13 +2170,21 @@
      for (int y = 0; y < 2; y++) begin
        stress_image[y] = patterns::smooth_stress(y, 13);
      end
@@ -913,7 +1066,162 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
    endtask
  
    // Fabric reset with an aging-table write waiting, and an access on the first edge out of reset
-@@ -2338,6 +2504,8 @@
+@@ -2140,12 +2307,15 @@
+     logic [31:0] status_first;
+     logic [31:0] status_stopped;
+     logic [31:0] status_clean;
++    int planted;
+     standard_setup(8, 32'h0F, 1'b0);
+     reg_write(RegIrqEn, 32'h02);
+     for (int y = 0; y < 8; y++) begin
+       frame_pixels[y] = patterns::natural_pixels(y, 18);
+       stress_image[y] = patterns::smooth_stress(y, 18);
+     end
++    // Only the clean frame after DEC_RESTART reaches line 7, so only it loads STRESS_SAT
++    planted = plant_saturation(7, 500, 23, 40);
+     write_aging_for(8, 1'b1);
+ 
+     // Line 3 carries line index 5
+@@ -2178,6 +2348,7 @@
+     reg_check(RegStatus);
+     reg_check(RegDecStatus);
+     reg_check(RegUnderflowCount);
++    reg_check(RegStressSat);
+     stream_verdict(good_first, status_first);
+     if (good_first) begin
+       fail("firmware would keep the stream of the frame with the header error");
+@@ -2201,6 +2372,7 @@
+     end
+     reg_check(RegStatus);
+     reg_check(RegDecStatus);
++    reg_check(RegStressSat);
+     stream_verdict(good_stopped, status_stopped);
+     if (good_stopped) begin
+       fail("firmware would keep the stream of the frame that started with the decoder stopped");
+@@ -2235,6 +2407,10 @@
+     if (!good_clean) begin
+       fail("firmware would discard the stream after DEC_RESTART");
+     end
++    if (model.stress_sat != 24'(planted)) begin
++      fail($sformatf("model: STRESS_SAT %0d after the clean frame, %0d subpixels planted", model.stress_sat,
++                     planted));
++    end
+     abort_watch = 1'b0;
+     $display("header_abort: %s %s %s %s",
+              $sformatf("line 3 header error: STATUS %h, %0d of %0d words sent,", status_first, sent_first, first_words),
+@@ -2333,11 +2509,120 @@
+              owed, status, $sformatf("after DEC_RESTART %0d of %0d words", wr_words, clean_words));
+   endtask
+ 
++  // An update frame is followed by one whose line 0 header says line 5, with both read streams queued. The
++  // decoder reads that header ahead in the first frame's last line, so the frame is cut before its last entry
++  // and STRESS_SAT keeps the count of the frame before. The next update frame starts with the decoder stopped
++  // and keeps it too.
++  task automatic test_next_header();
++    int planted;
++    int planted_cut;
++    int line_words;
++    int frame_words;
++    int matched_before;
++    int sent_cut;
++    int sent_stopped;
++    int cut_line;
++    int cut_x;
++    logic [23:0] kept;
++    logic good;
++    logic [31:0] status;
++    standard_setup(2, 32'h0F, 1'b0);
++    reg_write(RegIrqEn, 32'h02);
++    for (int y = 0; y < 2; y++) begin
++      frame_pixels[y] = patterns::natural_pixels(y, 12);
++      stress_image[y] = patterns::smooth_stress(y, 12);
++    end
++    planted = plant_saturation(1, 1100, 29, 24);
++    write_aging_for(2, 1'b0);
++    queue_read_frame(2, 1'b0);
++    wait_core(600);
++    run_frame(2, 2010, 0);
++    drain(4000);
++    reg_check(RegStressSat);
++    kept = model.stress_sat;
++    if (kept != 24'(planted)) begin
++      fail($sformatf("model: STRESS_SAT %0d after the frame, %0d subpixels planted", kept, planted));
++    end
++
++    // Frame cut by the next frame's header
++    for (int y = 0; y < 2; y++) begin
++      stress_image[y] = patterns::smooth_stress(y, 13);
++    end
++    planted_cut = plant_saturation(1, 300, 37, 30);
++    if (planted_cut == planted) begin
++      fail("stimulus: the cut frame saturates as many subpixels as the frame before");
++    end
++    write_aging_for(2, 1'b1);
++    queue_read_frame(2, 1'b0);
++    queue_read_frame(2, 1'b0, 0, 5);
++    reg_write(RegStatus, 32'h3F);
++    clear_sink(SinkFree);
++    abort_watch = 1'b1;
++    matched_before = wr_matched;
++    wait_core(600);
++    fork
++      run_frame(2, 2010, 0);
++      begin
++        wait_pixel(1, 100);
++        line_words = wr_matched + model.write_expected.size() - matched_before;
++      end
++    join
++    wait_core(Latency + 2);
++    frame_words = wr_matched + model.write_expected.size() - matched_before;
++    drain(4000);
++    sent_cut = wr_words;
++    cut_line = abort_line;
++    cut_x = abort_x;
++    if (!wr_closed) begin
++      fail("no wr_abort interrupt after the next frame's header error");
++    end
++    if (sent_cut < line_words || sent_cut >= frame_words || wr_matched - matched_before != sent_cut) begin
++      fail($sformatf("cut frame: %0d words sent and %0d matched, expected all %0d of line 0 and fewer than %0d",
++                     sent_cut, wr_matched - matched_before, line_words, frame_words));
++    end
++    reg_check(RegStatus);
++    reg_check(RegDecStatus);
++    reg_check(RegStressSat);
++    if (model.stress_sat != kept) begin
++      fail($sformatf("model: STRESS_SAT %0d after the cut frame, %0d before", model.stress_sat, kept));
++    end
++    stream_verdict(good, status);
++    if (good) begin
++      fail("firmware would keep the stream of the frame cut by the next frame's header");
++    end
++
++    // Next update frame, started with the decoder stopped
++    stop_read_dma();
++    reg_write(RegStatus, 32'h3F);
++    reg_write(RegUnderflowCount, 32'h0);
++    clear_sink(SinkFree);
++    abort_watch = 1'b1;
++    wait_core(600);
++    run_frame(2, 2010, 0);
++    drain(4000);
++    sent_stopped = wr_words;
++    if (!wr_closed || sent_stopped != 0) begin
++      fail($sformatf("update frame started with the decoder stopped: interrupt %b, %0d words sent", wr_closed,
++                     sent_stopped));
++    end
++    reg_check(RegStatus);
++    reg_check(RegStressSat);
++    if (model.stress_sat != kept) begin
++      fail($sformatf("model: STRESS_SAT %0d after the frame started stopped, %0d before", model.stress_sat, kept));
++    end
++    abort_watch = 1'b0;
++    $display("next_header: STRESS_SAT %0d kept, %0d planted in the cut frame; %s",
++             kept, planted_cut, $sformatf("%0d of %0d words sent, interrupt at pixel %0d of line %0d", sent_cut,
++                                          frame_words, cut_x, cut_line));
++  endtask
++
+   // Core reset in mid-frame while the loader holds 50 words of the next frame's row 0. The node DMA does
+   // not restart on the reset and goes on offering that row until firmware restarts it.
    task automatic test_node_reset();
      int taken_before;
      int taken_after;
@@ -922,7 +1230,7 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
      standard_setup(2, 32'h0F, 1'b0);
      for (int y = 0; y < 2; y++) begin
        frame_pixels[y] = patterns::natural_pixels(y, 16);
-@@ -2374,6 +2542,18 @@
+@@ -2374,6 +2659,18 @@
          rd_junk = 1'b0;
          core_rst_n = 1'b1;
          pixels_blocked = 1'b1;
@@ -941,3 +1249,12 @@ diff -ruN a/tb/spittal_osc_tb.sv b/tb/spittal_osc_tb.sv
        end
      join
      wait_bridge();
+@@ -2760,6 +3057,8 @@
+         test_header_abort();
+         next_part();
+         test_owed_restart();
++        next_part();
++        test_next_header();
+       end
+       "owed_restart": test_owed_restart();
+       default: fail($sformatf("no test named %s", test_name));
