@@ -85,6 +85,14 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "port_loads_moved_behind_buffers $moved_loads"
 
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc distance {a b} {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
 # NEW CLOCK GATES
 
 # The netlist change hangs a new clock gate on a leaf net of the released
@@ -104,6 +112,36 @@ foreach inst [$block getInsts] {
     $clock_pin connect $trunk
   }
   puts $report "clock_gate [$inst getName] ICGx8DC_ASAP7_75t_L on [[$clock_pin getNet] getName]"
+
+  # The new flops lie spread along their loads, and one gate gives them a
+  # clock edge of 69 ps at TT (limit 60 ps). The eastern half of each group
+  # takes a copy of the gate, with the same clock, enable and test enable.
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } { lappend sinks [list $iterm {*}[center [$iterm getInst]]] }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set half [expr { [llength $sinks] / 2 }]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_east]
+  set copy_net [odb::dbNet_create $block [$gated getName]_east]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lrange $sinks $half end] {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr { [llength $sinks] - $half }]
+  $copy setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  $copy setPlacementStatus PLACED
+  puts $report "clock_gate [$copy getName] for $count of [llength $sinks] flops"
 }
 
 # SCAN FLOPS
@@ -141,14 +179,6 @@ puts "ECO: [llength $new_flops] new scan flops"
 # centre, as one stretch behind that flop, in the order of a nearest-neighbour
 # walk. Each takes scan enable from the net of the released flop nearest to
 # it, so that no leaf of the scan enable tree takes them all.
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-proc distance {a b} {
-  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
-}
-
 set chains {}
 set chain_file [open $released/cts/chains.txt]
 while { [gets $chain_file line] >= 0 } {
