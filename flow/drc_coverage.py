@@ -2,8 +2,9 @@
 
 Each DRC run leaves one GDS clip a window in its drc folder. The clip keeps
 whole shapes that reach into its window, so the window is taken as the cell
-of the grid that holds the centre of the clip's first-metal shapes. The ECO's
-windows come from eco_windows.py.
+of the grid that holds the centre of the clip's first-metal shapes. A window
+over an SRAM has none, and there the layer whose shapes span the smallest box
+stands in. The ECO's windows come from eco_windows.py.
 
 usage: drc_coverage.py WINDOWS.txt OUT.txt RUN_FOLDER...
 """
@@ -40,10 +41,15 @@ for run in runs:
     for clip in clips:
         layout = db.Layout()
         layout.read(clip)
-        layer = layout.find_layer(*FIRST_METAL)
-        if layer is None:
-            sys.exit(f'{clip}: no shapes on layer {FIRST_METAL}')
-        box = db.Region(layout.top_cell().begin_shapes_rec(layer)).bbox().to_dtype(layout.dbu)
+        boxes = {}
+        for layer in layout.layer_indexes():
+            region = db.Region(layout.top_cell().begin_shapes_rec(layer))
+            if not region.is_empty():
+                info = layout.get_info(layer)
+                boxes[(info.layer, info.datatype)] = region.bbox().to_dtype(layout.dbu)
+        if not boxes:
+            sys.exit(f'{clip}: no shapes')
+        box = boxes.get(FIRST_METAL) or min(boxes.values(), key=lambda b: b.width() * b.height())
         centre = ((box.left + box.right) / 2, (box.bottom + box.top) / 2)
         key = (int(centre[0] // width), int(centre[1] // height))
         drawn.setdefault(key, set()).add(run.rstrip('/').split('/')[-1])
