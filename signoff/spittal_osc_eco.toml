@@ -1,7 +1,9 @@
 include = "signoff/spittal_osc.limits.toml"
 name = "spittal_osc_eco"
 design = "eco/design.json"
-patience = 3
+# Each gate-level start of the tall frame takes about 20 minutes on a loaded
+# machine, which is the time-out at a patience of 3.
+patience = 5
 
 [files]
 synth = "build/spittal_osc_eco/synth/synth.v"
