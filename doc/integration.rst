@@ -255,6 +255,36 @@ a common lattice, and where that offset is the model's the figure holds for
 all four. Otherwise the chip runs its own drop analysis with the block's grid
 under its bumps.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``STRESS_SAT`` at 0x0028 (``doc/interface.rst``) and is
+built as an ECO on the layout of release 1.0. ``make`` builds its views in
+``build/spittal_osc_eco/handoff``, beside those of 1.0, with the same file
+names. For the chip:
+
+- Ports, pin shapes, pin order, outline and the LEF abstract are those of
+  1.0. The sign-off command's frozen check holds them, with the placement and
+  the clock tree, to 1.0's final layout (run s11).
+- Firmware sees one more register. An access to 0x0028, which ended with
+  ERROR in 1.0, now reads the count and ignores writes. The ID register is
+  unchanged, so firmware that must tell the releases apart reads 0x0028
+  after a core reset: 1.0 answers ERROR and 1.1 OKAY with 0.
+- Chain 4 holds 56 more flops, 3,042 in all, so the tester's shift takes 56
+  more cycles on it. The other chains and the order of the released flops
+  are unchanged. The order is in ``build/spittal_osc_eco/eco/chains.txt``.
+- The GDS, netlist, SPEF and Liberty views are new. The port timing is that
+  of 1.0: the mean clock arrival at the core registers moves from 268.0 to
+  268.1 ps at slow in the flow's report, and the port registers keep their
+  offsets from it (27.2 ps at worst). The latest core register arrival in
+  the Liberty views grows by 7 to 8 ps, to 276.7 ps at SS, 219.7 ps at TT
+  and 191.3 ps at FF, because the new count flops are the latest leaves. The
+  earliest arrivals are unchanged (run s11).
+- The power table is that of the 1.1 database: 26.32 mW at 120 Hz with
+  updates, 14.07 mW at 60 Hz and 1.42 mW idle for the standard cells, against
+  26.15, 13.96 and 1.38 mW in 1.0 (run s11). The shares of the limits are
+  53.4% at 60 Hz and 5.4% idle.
+
 What rests on estimates
 -----------------------
 

@@ -19,6 +19,15 @@ s5     928084b   sign-off, full    +22.0     0      +3.2 (FF)    0         0    
 s6     ca80f5a   sign-off, clone   +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
 s7     abbe722   sign-off, clone   +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
 s8     abbe722   release bars      +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
+s9     65c1c8a   sign-off, clone   +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``10-release.rst``
+e1     (work)    ECO, final        -50.3     -637   +3.0 (FF)    0         0      -         72,923  ``11-eco-1.1.rst``
+t1     (work)    sign-off, part    +9.8      0      +3.2 (FF)    0         -      -         -       ``11-eco-1.1.rst``
+f1     (work)    sign-off, part    -34.7     -357   -            0         -      13,469    72,632  ``11-eco-1.1.rst``
+e7     69a7ffd   ECO, final        +5.8      0      +5.1 (FF)    0         0      13,497    72,936  ``11-eco-1.1.rst``
+f2     69a7ffd   sign-off, full    +18.0     0      +2.7         0         0      13,497    72,936  ``11-eco-1.1.rst``
+s10    c32db33   sign-off, clone   -         -      -            -         -      13,417    72,218  ``11-eco-1.1.rst``
+e8     b51cc9c   ECO, final        +1.0      0      +5.1 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
+s11    b51cc9c   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -30,6 +39,17 @@ on a fresh clone, each with its own flow. Both rebuilt the layout of r3 with
 the same cells and slacks, and the files of s7 are byte for byte those of
 s6. s8 is the release bars on the build of s7. s7, with its power run w3,
 is the release run of 1.0, and ``runs/layout.png`` is its picture.
+
+s9 is ``make signoff`` on a clean checkout of 65c1c8a with ``build/`` a link
+to an empty cache folder and no lock beside the checkout: SIGNOFF PASS in
+60.7 minutes, every project check passing with the figures of s7, the record
+check 20 of 20 and the lock check not applicable. Runs e1, e7 and e8 are the
+ECO stage of release 1.1 on 1.0's final database, each timed by the flow's
+own extraction, and t1, f1, f2 and s11 the sign-off command on the ECO; f1 and
+f2 ran on the working build, and s11 on a fresh clone with the 1.0 build of
+s10, which rebuilt 1.0 byte for byte as from 65c1c8a and was stopped during
+its sign-off. s11 is the release run of 1.1, and ``runs/eco-cells.png`` its
+new cells (``11-eco-1.1.rst``).
 
 The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``,

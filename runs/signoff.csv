@@ -17,3 +17,21 @@ spittal_osc,setup_slack_ns,0.022012
 spittal_osc,synth_cells,65115
 spittal_osc,timed_endpoints,87579
 spittal_osc,wire_length_um,519066
+spittal_osc_eco,bench_latency_cycles,12
+spittal_osc_eco,bench_line_cycles,1920
+spittal_osc_eco,bench_video_end_ns,18556
+spittal_osc_eco,bench_video_start_ns,3176
+spittal_osc_eco,bench_write_slots_peak,226
+spittal_osc_eco,cell_area_um2,13499.2
+spittal_osc_eco,core_area_um2,33812.1
+spittal_osc_eco,die_area_um2,35452.3
+spittal_osc_eco,excepted_endpoints,9306
+spittal_osc_eco,exceptions,15
+spittal_osc_eco,hold_slack_ns,0.003153
+spittal_osc_eco,max_delays_ns,0.941
+spittal_osc_eco,period_ns,0.94118
+spittal_osc_eco,power_mw,61.0364
+spittal_osc_eco,setup_slack_ns,0.013666
+spittal_osc_eco,synth_cells,65390
+spittal_osc_eco,timed_endpoints,87811
+spittal_osc_eco,wire_length_um,525892
