@@ -115,8 +115,9 @@ reason = "zone sums and row index, held for at least 240 lines after the toggle 
 
 # The released layout is the start. Its ports, pins, outline, placement and
 # clock tree stay, with two kinds of exception. The clock tree gains the 56
-# new flops and the 2 new clock gates of the saturation count. The placement
-# loses the 334 released gates that the netlist change leaves without a load:
+# new flops, the 2 new clock gates of the saturation count and a copy of each
+# gate. The placement loses the 334 released gates that the netlist change
+# leaves without a load:
 # 279 in the cones of the stress update's new stress (u_upd.in_stress), whose
 # adders the saturation flags now share, and 55 in the register file's read
 # data (u_regs.ack_rdata). The list is the ECO stage's removed_cells.txt.
