@@ -246,13 +246,13 @@ hold a new cell, a released cell of another master or a wire of a net whose
 route changed: 98, 33 of them with cells. ``flow/drc_coverage.py`` finds
 which of them the runs drew:
 
-- On the final layout (b51cc9c): the default seed of s11 and seeds 2 and 3
-  drew 56 of the 98 windows, 24 of the 33 with cells, with no marker.
+- On the final layout (b51cc9c): the default seed of s11 and seeds 2 to 5
+  drew 77 of the 98 windows, 28 of the 33 with cells, with no marker.
 - On the layout of 69a7ffd, which has the same netlist change but other
   repair cells and routes: the default seed of f2 and seeds 2 to 7 drew 82
   of its 95 windows, 30 of its 33 with cells, with no marker.
 
-So 42 windows of the final layout with new or rerouted wires, 9 of them
+So 21 windows of the final layout with new or rerouted wires, 5 of them
 with new cells, were not drawn by any run on that layout. The sign-off
 command's routing check (the technology LEF's rules, and opens and shorts on
 every net) passed on the whole die.
