@@ -265,7 +265,7 @@ names. For the chip:
 
 - Ports, pin shapes, pin order, outline and the LEF abstract are those of
   1.0. The sign-off command's frozen check holds them, with the placement and
-  the clock tree, to 1.0's final layout (run s11).
+  the clock tree, to 1.0's final layout (runs s11 and s12).
 - Firmware sees one more register. An access to 0x0028, which ended with
   ERROR in 1.0, now reads the count and ignores writes. The ID register is
   unchanged, so firmware that must tell the releases apart reads 0x0028
@@ -279,11 +279,11 @@ names. For the chip:
   offsets from it (27.2 ps at worst). The latest core register arrival in
   the Liberty views grows by 7 to 8 ps, to 276.7 ps at SS, 219.7 ps at TT
   and 191.3 ps at FF, because the new count flops are the latest leaves. The
-  earliest arrivals are unchanged (run s11).
+  earliest arrivals are unchanged (runs s11 and s12).
 - The power table is that of the 1.1 database: 26.32 mW at 120 Hz with
   updates, 14.07 mW at 60 Hz and 1.42 mW idle for the standard cells, against
-  26.15, 13.96 and 1.38 mW in 1.0 (run s11). The shares of the limits are
-  53.4% at 60 Hz and 5.4% idle.
+  26.15, 13.96 and 1.38 mW in 1.0 (runs s11 and s12). The shares of the
+  limits are 53.4% at 60 Hz and 5.4% idle.
 
 What rests on estimates
 -----------------------

@@ -148,8 +148,8 @@ named:
   have failed the same way, and the whole of ``make signoff`` again on the
   fixed commit would not have ended within the session.
 
-The release run s11
--------------------
+Run s11: the ECO's half of make signoff
+---------------------------------------
 
 s11 took a fresh clone of commit b51cc9c, with ``build/`` a link to an empty
 cache folder into which the 1.0 build of s10 was copied, and ran::
@@ -237,6 +237,103 @@ The power table of the ECO database (hand-off, power run at TT)::
 The sign-off command's own power run read 61.0 mW with the macro estimates
 and a static drop of 1.54% (10.8 mV), both as in 1.0.
 
+One make signoff of both levels: run s12
+----------------------------------------
+
+s12 took a fresh clone of commit bea3616, whose design files, scripts and
+configurations equal those of b51cc9c (the commits between change run
+records, the README and a comment of ``signoff/spittal_osc_eco.toml``), with
+``build/`` a link to an empty cache folder and the lock beside the checkout,
+and ran::
+
+    make -j3 signoff SIGNOFF_ARGS=--record
+
+It started at 22:00 UTC and ended after 7,213 s (120 minutes) with exit
+code 0: 1.0's flow to its views in 7 minutes, the ECO's sources, syntheses,
+layout and views in 5, 1.0's sign-off group in 54 and the ECO's in 54. DRC
+runs of further seeds (below) ran beside it at the lowest priority. 1.0's
+synthesized netlist, DEF, GDS, Verilog, SPEF, Liberty, LEF, SDC and chain
+list equal those of 65c1c8a by SHA-256, and the ECO's GDS, DEF, Verilog,
+SPEF, Liberty and chain list equal those of s11. The sign-off command's
+lines for 1.0::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  bench        16 of 16 items passed, 188 s
+    PASS  coverage     3 of 3 items passed, 250 s
+    PASS  equiv        6 of 6 items passed, 330 s
+    PASS  lvs          7 of 7 items passed, 798 s
+    PASS  slack        36 of 36 items passed, 1246 s
+    PASS  power        4 of 4 items passed, 1821 s
+    PASS  mutants      2 of 2 items passed, 2094 s
+    PASS  drc          3 of 3 items passed, 2112 s
+    PASS  rtl          7 of 7 items passed, 2135 s
+    PASS  ir           2 of 2 items passed, 2302 s
+    PASS  clocks       16 of 16 items passed, 2750 s
+    PASS  gatesim      24 of 24 items passed, 3106 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spittal_osc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and for the ECO::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  bench        16 of 16 items passed, 214 s
+    PASS  coverage     3 of 3 items passed, 471 s
+    PASS  equiv        6 of 6 items passed, 498 s
+    PASS  frozen       7 of 7 items passed, 637 s
+            note: placement: frozen.except allows 334 changes
+            note: clock_tree: frozen.except allows 60 changes
+    PASS  lvs          7 of 7 items passed, 902 s
+    PASS  mutants      2 of 2 items passed, 912 s
+    PASS  slack        36 of 36 items passed, 1140 s
+    PASS  drc          3 of 3 items passed, 2030 s
+    PASS  power        4 of 4 items passed, 2213 s
+    PASS  clocks       16 of 16 items passed, 2492 s
+    PASS  ir           2 of 2 items passed, 2496 s
+    PASS  rtl          7 of 7 items passed, 2516 s
+    PASS  gatesim      24 of 24 items passed, 3194 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spittal_osc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other passing checks of each (placement, design, grid, crossings,
+electrical, parasitics, corners, macros, routing, exceptions, constrained,
+sdc) are left out above. The project's checks in the same command, 1.0 and
+then the ECO::
+
+    CHECK floorplan_rules PASS 0 0        (1.0: global place, detail place, final)
+    CHECK gated_flops PASS 0.997 >=0.90
+    CHECK vt_share PASS 0.069 <=0.32
+    CHECK reset_x PASS 0 0                (RTL and final netlist)
+    CHECK reset_paths PASS outside=0 outside=0
+    CHECK scan_shift PASS 0 0
+    CHECK clock_tree_slow PASS insertion=288.4,skew=56.0,port=27.1 insertion<=350.0,skew<=80.0
+    CHECK clock_tree_fast PASS port=20.3 report
+    CHECK power_ratios PASS idle=5.3%,rate60=53.4% idle<=15%,rate60<=58%
+
+    CHECK floorplan_rules PASS 0 0        (ECO: final)
+    CHECK gated_flops PASS 0.997 >=0.90
+    CHECK vt_share PASS 0.075 <=0.32
+    CHECK reset_x PASS 0 0                (RTL and final netlist)
+    CHECK reset_paths PASS outside=0 outside=0
+    CHECK clock_tree_slow PASS insertion=295.6,skew=63.0,port=27.1 insertion<=350.0,skew<=80.0
+    CHECK clock_tree_fast PASS port=20.4 report
+    CHECK scan_shift PASS 0 0
+    CHECK power_ratios PASS idle=5.4%,rate60=53.4% idle<=15%,rate60<=58%
+
+The figures are those of s7 for 1.0 and of s11 for the ECO: setup +22.0 and
++13.7 ps at SS, hold +3.2 ps at FF for both, IR drop 1.54%, mutants 100% and
+29 of 30 (survivor 14, below), 24 of 24 gate-level runs, and ``frozen`` 7 of
+7 with 1,061 cells added, 334 removed, 101 resized and 0 moved. The
+``runs/signoff.csv`` it wrote equals the committed one. Both hand-off folders,
+``build/spittal_osc/handoff`` and ``build/spittal_osc_eco/handoff``, were
+written with their power tables. s12 is the release run of 1.1.
+
 DRC windows
 -----------
 
@@ -246,13 +343,14 @@ hold a new cell, a released cell of another master or a wire of a net whose
 route changed: 98, 33 of them with cells. ``flow/drc_coverage.py`` finds
 which of them the runs drew:
 
-- On the final layout (b51cc9c): the default seed of s11 and seeds 2 to 5
-  drew 77 of the 98 windows, 28 of the 33 with cells, with no marker.
+- On the final layout (b51cc9c, the same GDS as s12's by SHA-256): the
+  default seed of s11 and s12 and seeds 2 to 6 drew 81 of the 98 windows,
+  29 of the 33 with cells, with no marker.
 - On the layout of 69a7ffd, which has the same netlist change but other
   repair cells and routes: the default seed of f2 and seeds 2 to 7 drew 82
   of its 95 windows, 30 of its 33 with cells, with no marker.
 
-So 21 windows of the final layout with new or rerouted wires, 5 of them
+So 17 windows of the final layout with new or rerouted wires, 4 of them
 with new cells, were not drawn by any run on that layout. The sign-off
 command's routing check (the technology LEF's rules, and opens and shorts on
 every net) passed on the whole die.
@@ -260,8 +358,6 @@ every net) passed on the whole die.
 Not run or not covered
 ----------------------
 
-- One ``make signoff`` of both levels on one commit to its end (s10 was
-  stopped; see above).
 - The sign-off command's release bars on the ECO.
 - An abandon after a frame's last entry (R12) and a read aimed at the late
   load edge of an underflowed last pixel (R14) are driven by no testbench

@@ -28,6 +28,8 @@ f2     69a7ffd   sign-off, full    +18.0     0      +2.7         0         0    
 s10    c32db33   sign-off, clone   -         -      -            -         -      13,417    72,218  ``11-eco-1.1.rst``
 e8     b51cc9c   ECO, final        +1.0      0      +5.1 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
 s11    b51cc9c   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
+s12    bea3616   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``11-eco-1.1.rst``
+s12    bea3616   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -48,8 +50,11 @@ ECO stage of release 1.1 on 1.0's final database, each timed by the flow's
 own extraction, and t1, f1, f2 and s11 the sign-off command on the ECO; f1 and
 f2 ran on the working build, and s11 on a fresh clone with the 1.0 build of
 s10, which rebuilt 1.0 byte for byte as from 65c1c8a and was stopped during
-its sign-off. s11 is the release run of 1.1, and ``runs/eco-cells.png`` its
-new cells (``11-eco-1.1.rst``).
+its sign-off. s12 is ``make signoff`` on a fresh clone of bea3616 with
+``build/`` a link to an empty cache folder: it rebuilt 1.0 byte for byte as
+from 65c1c8a and the ECO as in s11, and gave SIGNOFF PASS for both levels
+with every project check passing, in 120 minutes. s12 is the release run of
+1.1, and ``runs/eco-cells.png`` shows its new cells (``11-eco-1.1.rst``).
 
 The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``,
