@@ -25,7 +25,7 @@ define eco_stage
 	  || (tail -30 $(ECO_LOGS)/$(2).picture.log; exit 1)
 endef
 
-.PHONY: eco-src eco-synth eco eco-final eco-views eco-handoff eco-signoff-run
+.PHONY: eco-src eco-synth eco eco-final eco-views eco-handoff eco-signoff-run eco-signoff-release
 
 # PATCHED SOURCES
 
@@ -131,6 +131,11 @@ ECO_SIGNOFF_ARGS ?=
 eco-signoff-run: eco-views
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
 
+# The ECO's release bars compare its figures with its rows of runs/signoff.csv,
+# which a recording run must have written and the checkout must hold first.
+eco-signoff-release: eco-views
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --release --out build/signoff/eco_release
+
 # CHECKS AND POWER
 
 # The project's checks and the power runs read the ECO's files through their
@@ -198,7 +203,7 @@ eco-function: $(ECO_SRC)/patched
 # draws others. ECO_DRC_SEEDS runs it once a seed on the ECO's GDS, and the
 # coverage lists which of the windows with new or rerouted cells were drawn,
 # by those runs and by the full sign-off run.
-ECO_DRC_SEEDS ?= 2 3 4 5 6 7
+ECO_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 PYTHON_EXE ?= /opt/eda/bin/python3
 ECO_DRC_RUNS = $(ECO_SIGNOFF_OUT) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_$(seed))
 
