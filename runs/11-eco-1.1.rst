@@ -334,6 +334,25 @@ The figures are those of s7 for 1.0 and of s11 for the ECO: setup +22.0 and
 ``build/spittal_osc/handoff`` and ``build/spittal_osc_eco/handoff``, were
 written with their power tables. s12 is the release run of 1.1.
 
+Run s13 is the sign-off command's release bars on the ECO, on the build of
+s12 in the same clone, beside DRC runs of further seeds::
+
+    signoff run signoff/spittal_osc_eco.toml --release --out build/signoff/eco_release
+
+(``make eco-signoff-release`` from c7db03a on). Its lines::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 674 s
+    PASS  mutants      2 of 2 items passed, 702 s
+    PASS  slack        36 of 36 items passed, 1152 s
+    PASS  drc          3 of 3 items passed, 2245 s
+    PASS  gatesim      24 of 24 items passed, 3455 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spittal_osc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with every other check passing as in s12.
+
 DRC windows
 -----------
 
@@ -358,7 +377,6 @@ every net) passed on the whole die.
 Not run or not covered
 ----------------------
 
-- The sign-off command's release bars on the ECO.
 - An abandon after a frame's last entry (R12) and a read aimed at the late
   load edge of an underflowed last pixel (R14) are driven by no testbench
   run. The count's limit is shown only by the module's unit test.

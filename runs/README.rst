@@ -30,6 +30,7 @@ e8     b51cc9c   ECO, final        +1.0      0      +5.1 (FF)    0         0    
 s11    b51cc9c   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
 s12    bea3616   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``11-eco-1.1.rst``
 s12    bea3616   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
+s13    bea3616   release bars      +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -55,6 +56,7 @@ its sign-off. s12 is ``make signoff`` on a fresh clone of bea3616 with
 from 65c1c8a and the ECO as in s11, and gave SIGNOFF PASS for both levels
 with every project check passing, in 120 minutes. s12 is the release run of
 1.1, and ``runs/eco-cells.png`` shows its new cells (``11-eco-1.1.rst``).
+s13 is the release bars of the ECO on the build of s12.
 
 The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``,
