@@ -203,7 +203,7 @@ eco-function: $(ECO_SRC)/patched
 # draws others. ECO_DRC_SEEDS runs it once a seed on the ECO's GDS, and the
 # coverage lists which of the windows with new or rerouted cells were drawn,
 # by those runs and by the full sign-off run.
-ECO_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+ECO_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 PYTHON_EXE ?= /opt/eda/bin/python3
 ECO_DRC_RUNS = $(ECO_SIGNOFF_OUT) $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_$(seed))
 
