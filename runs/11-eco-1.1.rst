@@ -363,14 +363,19 @@ route changed: 98, 33 of them with cells. ``flow/drc_coverage.py`` finds
 which of them the runs drew:
 
 - On the final layout (b51cc9c, the same GDS as s12's by SHA-256): the
-  default seed of s11 and s12 and seeds 2 to 6 drew 81 of the 98 windows,
-  29 of the 33 with cells, with no marker.
+  default seed of s11, s12 and s13 and seeds 2 to 20 drew 95 of the 98
+  windows, 32 of the 33 with cells, with no marker. Seeds 2 to 5 ran in the
+  session of s11 and seeds 6 to 20 beside and after s12, on the clone of
+  s11, whose ECO GDS is that of s12 (``make eco-drc-seeds`` and ``make
+  eco-drc-coverage`` with ``ECO_DRC_SEEDS`` 2 to 20).
 - On the layout of 69a7ffd, which has the same netlist change but other
   repair cells and routes: the default seed of f2 and seeds 2 to 7 drew 82
   of its 95 windows, 30 of its 33 with cells, with no marker.
 
-So 17 windows of the final layout with new or rerouted wires, 4 of them
-with new cells, were not drawn by any run on that layout. The sign-off
+So 3 windows of the final layout were not drawn by any run on it: column
+5, row 3 and column 13, row 0, each with rerouted wires only, and column 8,
+row 3 (x 79.8 to 89.8 um, y 29.0 to 38.6 um from the die's lower left), with
+new cells and wires. Columns are 9.98 um wide and rows 9.65 um high. The sign-off
 command's routing check (the technology LEF's rules, and opens and shorts on
 every net) passed on the whole die.
 
