@@ -365,9 +365,10 @@ which of them the runs drew:
 - On the final layout (b51cc9c, the same GDS as s12's by SHA-256): the
   default seed of s11, s12 and s13 and seeds 2 to 20 drew 95 of the 98
   windows, 32 of the 33 with cells, with no marker. Seeds 2 to 5 ran after
-  s11 and seeds 6 to 20 beside and after s12, all on the clone of
-  s11, whose ECO GDS is that of s12 (``make eco-drc-seeds`` and ``make
-  eco-drc-coverage`` with ``ECO_DRC_SEEDS`` 2 to 20).
+  s11 and seeds 6 to 20 beside and after s12, all on the clone of s11,
+  whose ECO GDS is that of s12, each by the sign-off command line of
+  ``make eco-drc-seeds``; ``flow/drc_coverage.py`` then read all 20 runs,
+  as ``make eco-drc-coverage`` does with ``ECO_DRC_SEEDS`` 2 to 20.
 - On the layout of 69a7ffd, which has the same netlist change but other
   repair cells and routes: the default seed of f2 and seeds 2 to 7 drew 82
   of its 95 windows, 30 of its 33 with cells, with no marker.
