@@ -1,9 +1,19 @@
 # CLOCKS
 
-create_clock -name core_clk -period 941.18 [get_ports core_clk]
+# A speed grade gives its core period in ns through CORE_PERIOD_NS, and its
+# setup uncertainty is then 3% of that period, rounded up to 0.01 ps.
+set core_period 941.18
+set core_setup_uncertainty 28.23
+if { [info exists ::env(CORE_PERIOD_NS)] } {
+  set core_period [expr { 1000.0 * $::env(CORE_PERIOD_NS) }]
+  set core_setup_uncertainty [expr { ceil(3.0 * $core_period) / 100.0 }]
+}
+set core_bound [expr { int(floor($core_period)) }]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 4000 [get_ports fab_clk]
 
-set_clock_uncertainty -setup 28.23 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 120 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 
@@ -82,8 +92,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # The bridge synchronizes req and ack and holds address, data and zone sums stable
 # while they cross, so each crossing path only has to arrive within one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # No hold relation exists between the two asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
@@ -95,6 +105,6 @@ set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
 
 # The resets are asserted asynchronously and released through the reset synchronizers,
 # so the ports only need a bounded delay to the synchronizer flops.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # A reset release is resolved by the synchronizer, so no removal check applies at the port.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

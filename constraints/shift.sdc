@@ -65,10 +65,16 @@ set_output_delay {*}$fabric -min 0 $fabric_out
 
 # CROSSINGS
 
+# One functional core period, from CORE_PERIOD_NS where a speed grade gives it
+set core_bound 941
+if { [info exists ::env(CORE_PERIOD_NS)] } {
+  set core_bound [expr { int(floor(1000.0 * $::env(CORE_PERIOD_NS))) }]
+}
+
 # The functional paths between the two clock domains stay as in functional mode,
 # where the bridge holds each crossing word stable for its handshake.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # The two clock trees are not balanced against each other, and no chain crosses them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
