@@ -1,9 +1,15 @@
 DESIGN := spittal_osc
+LEVEL ?= $(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD_DIR ?= build/$(DESIGN)
+BUILD_DIR ?= build/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export PLATFORM_DIR BUILD_DIR
+
+# A level other than release 1.0 passes its core period and flow settings in
+# the environment and lists them in LEVEL_SETTINGS, a file that every stage's
+# hash takes in.
+LEVEL_SETTINGS ?=
 
 SYNTH_TOOL := gatesyn
 ROUTER := laypnr -exit
@@ -13,7 +19,7 @@ SIGNOFF := signoff
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 TIMED = /usr/bin/time -o $(LOGS)/$(1).time -f '$(1) %e s %M KB'
-FLOW_COMMON := flow/settings.tcl tools/flow.mk constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl tools/flow.mk constraints/func.sdc $(LEVEL_SETTINGS)
 
 # A stage reruns only when the hash of its inputs changes, so a stage whose
 # netlist or DEF comes out the same stops a rerun there. The stamp is touched
@@ -38,7 +44,7 @@ endef
 # SYNTHESIS
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,tools/synth.tcl constraints/func.sdc tools/flow.mk $(RTL_FILES))
+	$(call stamp,tools/synth.tcl constraints/func.sdc tools/flow.mk $(LEVEL_SETTINGS) $(RTL_FILES))
 
 $(BUILD_DIR)/synth/synth.v: $(STAMPS)/synth.sha
 	@rm -rf $(BUILD_DIR)/synth
@@ -174,22 +180,24 @@ handoff: views $(POWER_DIR)/power_table.txt
 # SIGN-OFF
 
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_RELEASE_OUT ?= build/signoff/release
+SIGNOFF_EARLY_OUT ?= build/signoff/early
 SIGNOFF_ARGS ?=
 
 signoff-run: views
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # The release bars compare the figures with runs/signoff.csv, which a recording
 # run must have written and the checkout must hold first.
 signoff-release: views
-	$(SIGNOFF) run signoff/$(DESIGN).toml --release --out build/signoff/release
+	$(SIGNOFF) run signoff/$(LEVEL).toml --release --out $(SIGNOFF_RELEASE_OUT)
 
 # CHECKS
 
 # Constraints and taps of the placed design against the limits, before routing.
 signoff-early: global_place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place/global_place.def \
-	  --out build/signoff/early
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD_DIR)/global_place/global_place.def \
+	  --out $(SIGNOFF_EARLY_OUT)
 
 # Each case must stop its stage with the named message.
 CASE_DIR := $(BUILD_DIR)/cases

@@ -58,7 +58,9 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # cuts the reset ports off from the register logic.
 set_dont_touch [get_nets {u_core_rst.rst_n_out u_fab_rst.rst_n_out}]
 
-synthesize -stages $out_dir/stages
+# A faster grade asks for more effort through SYNTH_EFFORT.
+set effort [expr { [info exists ::env(SYNTH_EFFORT)] ? [list -effort $::env(SYNTH_EFFORT)] : {} }]
+synthesize {*}$effort -stages $out_dir/stages
 
 # REPORTS
 
