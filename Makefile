@@ -8,6 +8,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tools/power.mk
 include tools/eco.mk
+include tools/grade.mk
 
 # CONTINUOUS INTEGRATION
 
