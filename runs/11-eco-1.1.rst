@@ -386,6 +386,97 @@ Not run or not covered
 - An abandon after a frame's last entry (R12) and a read aimed at the late
   load edge of an underflowed last pixel (R14) are driven by no testbench
   run. The count's limit is shown only by the module's unit test.
-- Mutant 14 of the ECO's draw survives (29 of 30, 20 of 20 in control): it
-  sets bit 1 of ``sat`` in the running count's clock-gate enable, which only
-  adds clock pulses that load the value already held.
+- Mutant 14 of the ECO's draw survives the bench (29 of 30, 20 of 20 in
+  control): it sets bit 1 of ``sat`` in the running count's clock-gate
+  enable. That it only adds clock pulses that load the value already held,
+  and so changes no output, now rests on the sequential equivalence proof of
+  ``make eco-mutant-proof`` (Mutant 14, below), not on a run of the bench.
+
+Mutant 14
+---------
+
+Mutant 14 sets bit 1 of ``sat`` to 1 in the OR of the running count's gate
+enable at ``rtl/osc_sat_count.sv:27``, so that the gate opens on every
+entry of an update frame. ``tests/cases/mutant_14_running_gate.patch``
+writes the change on a copy of the patched module as
+``|{sat[3:2], 1'b1, sat[0]}``. The design and the draw were not changed.
+
+The proof shows that for every sequence of the module's inputs, and from
+any state the two copies share before the first rising edge of ``clk``, the
+mutated ``osc_sat_count`` gives the same ``count`` as the original at every
+step and holds the same running count. ``count`` is the module's only
+output and the change lies inside the module, so no output of the design
+can differ. The running counts are compared as well, because a difference
+there would reach ``count`` only at a frame's last entry, after any number
+of steps, and without them the induction does not close (table below).
+
+==================  ============================================================
+Item                Setting
+==================  ============================================================
+Sources             the patched sources of ``make eco-src``
+Reader              Yosys 0.69 with read_slang, both copies in one miter
+Prover              SBY 0.68, mode prove, smtbmc with Yices 2.7.0
+Depth               k-induction to depth 4, base case from the common start
+Clock gate          the project's model of ICGx1_ASAP7_75t_L, under multiclock
+Files               ``checks/mutant_proof/``, driver ``run.sh``
+==================  ============================================================
+
+The gate model is the simulation model of the kit cell that the bench
+reads, a latch open while ``CLK`` is low whose output is ANDed with ``CLK``
+into ``GCLK``. With sby's multiclock option each latch and each flop on a gated
+clock becomes logic on the solver's steps, and ``clk``, ``test_mode`` and
+every other input are free in every step. The enable may therefore change
+while the latch is open, and the clock may stop or run at any pace. The
+model has no delays: at a rising edge the flops take the data and the latch
+holds the enable of the step before it, which takes setup and hold as met.
+The sign-off timing checks cover those.
+
+The check ran as::
+
+    make eco-mutant-proof
+
+and sby's result lines were::
+
+    summary: engine_0 (smtbmc --keep-going yices) returned pass for basecase
+    summary: engine_0 (smtbmc --keep-going yices) returned pass for induction
+    summary: engine_0 did not produce any traces
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The target passes only when sby exits 0 with a proof by k-induction. The
+proof took 1.1 s, and the whole make call 1.5 s.
+
+The bad case, ``tests/cases/bad_sat_running_enable.patch``, drops
+``frame_first`` from the same enable, so that a frame whose first entry has
+no saturated subpixel keeps the last frame's running count.
+``make eco-mutant-proof-bad`` requires a counterexample on ``count`` and
+fails on a proof. It passed, with these lines of sby in 1.3 s::
+
+    summary: engine_0 (smtbmc --keep-going yices) returned FAIL for basecase
+    summary: counterexample trace [basecase]: proof/engine_0/trace0.vcd
+    summary:   failed assertion osc_sat_count_miter.running_equal at osc_sat_count_miter.sv:58.5-58.64 step 1
+    summary: counterexample trace [basecase]: proof/engine_0/trace1.vcd
+    summary:   failed assertion osc_sat_count_miter.count_equal at osc_sat_count_miter.sv:57.5-57.58 step 3
+    summary:   failed assertion osc_sat_count_miter.running_equal at osc_sat_count_miter.sv:58.5-58.64 step 3
+    summary: counterexample trace [induction]: proof/engine_0/trace_induct.vcd
+    summary:   failed assertion osc_sat_count_miter.running_equal at osc_sat_count_miter.sv:58.5-58.64
+    DONE (FAIL, rc=2)
+
+In ``trace1.vcd`` a first entry with no saturated subpixel restarts the
+original's running count at 0 while the copy keeps 0xFBFFFF. At the next
+rising edge, with ``test_mode`` high before it, both gates open and the
+counts load 0x000001 and 0xFC0000.
+
+The check was also seen to fail where it cannot prove:
+
+========================================================  ==================  ============
+Case                                                      sby                 make
+========================================================  ==================  ============
+yosys and sby off ``PATH``                                not started         fails
+running counts not compared (copy of the check)           UNKNOWN, rc=4       fails
+depth 400 with a 5 s time-out (copy of the check)         TIMEOUT, rc=8       fails
+``eco-mutant-proof-bad`` given the mutant 14 patch        PASS, rc=0          fails
+========================================================  ==================  ============
+
+The two copies of the check lay outside the checkout and were run through
+``ECO_PROOF_RUN``.
