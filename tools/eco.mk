@@ -191,6 +191,45 @@ eco-unit-bad: $(ECO_SRC)/patched
 	@grep -q 'BENCH FAIL' $(ECO_UNIT_DIR)/bad/run.log || (echo "eco-unit-bad: a count that wraps passed"; exit 1)
 	@echo "eco-unit-bad: the wrapping count failed as it should"
 
+# MUTANT 14
+
+# Mutant 14 of the ECO's draw survives the bench. The proof reads the count's
+# module and a copy mutated by a patch of tests/cases into one miter, with the
+# project's model of the kit's clock gate, and sby proves their counts equal
+# by k-induction under multiclock, so that each gate's latch stays a latch.
+# Only sby's PASS of the whole proof passes. The bad case drops the frame's
+# first entry from the running count's load enable, and must end in a
+# counterexample on the count.
+ECO_PROOF_DIR := $(ECO_DIR)/mutant_proof
+ECO_PROOF_RUN := checks/mutant_proof/run.sh
+ECO_PROOF_PATCH := tests/cases/mutant_14_running_gate.patch
+ECO_PROOF_BAD_PATCH := tests/cases/bad_sat_running_enable.patch
+
+.PHONY: eco-mutant-proof eco-mutant-proof-bad
+
+eco-mutant-proof: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_LOGS)
+	@$(call ECO_TIMED,mutant_proof) $(ECO_PROOF_RUN) $(ECO_SRC) $(ECO_PROOF_PATCH) \
+	  $(ECO_PROOF_DIR)/mutant_14; status=$$?; cat $(ECO_LOGS)/mutant_proof.time; \
+	  log=$(ECO_PROOF_DIR)/mutant_14/sby.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $$log 2>/dev/null \
+	    || ! grep -q 'successful proof by k-induction' $$log; then \
+	    echo "eco-mutant-proof: no proof of mutant 14 (exit $$status)"; exit 1; \
+	  fi
+	@echo "eco-mutant-proof: mutant 14 proved equal to the count's module"
+
+eco-mutant-proof-bad: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_LOGS)
+	@$(call ECO_TIMED,mutant_proof_bad) $(ECO_PROOF_RUN) $(ECO_SRC) $(ECO_PROOF_BAD_PATCH) \
+	  $(ECO_PROOF_DIR)/bad; status=$$?; cat $(ECO_LOGS)/mutant_proof_bad.time; \
+	  log=$(ECO_PROOF_DIR)/bad/sby.log; \
+	  if [ $$status -eq 0 ]; then echo "eco-mutant-proof-bad: the bad enable was proved equal"; exit 1; fi; \
+	  if ! grep -q 'DONE (FAIL, rc=2)' $$log 2>/dev/null \
+	    || ! grep -q 'failed assertion osc_sat_count_miter.count_equal' $$log; then \
+	    echo "eco-mutant-proof-bad: failed for another reason (exit $$status)"; exit 1; \
+	  fi
+	@echo "eco-mutant-proof-bad: the bad enable failed as it should, with a counterexample on the count"
+
 # FUNCTION CHECKS
 
 # The sign-off command's function checks on the patched RTL and testbench.
