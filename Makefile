@@ -1,6 +1,6 @@
-.PHONY: all ci ci-function ci-layout ci-checks ci-eco signoff
+.PHONY: all ci ci-function ci-layout ci-checks ci-eco ci-eco-grade signoff
 
-all: handoff eco-handoff
+all: handoff eco-handoff grade-handoff
 
 include tools/flow.mk
 include tools/sim.mk
@@ -15,11 +15,16 @@ include tools/grade.mk
 # Sign-off's function checks, the flow through global placement with its own
 # stops, equivalence of that netlist with the RTL, sign-off's early checks on
 # the placed DEF, and the floorplan, scan and reset rules with their bad cases.
-# The function checks of both releases share nothing with the layout part and
-# run beside it.
+# The function checks of both releases and the 1,200 MHz grade share nothing
+# with the layout part and run beside it. The grade waits for the ECO's part,
+# which makes the patched sources that both read.
 # The layout part keeps its order, because its checks read the stages' files.
 ci:
-	$(MAKE) -j3 ci-function ci-layout ci-eco
+	$(MAKE) -j3 ci-function ci-layout ci-eco-grade
+
+ci-eco-grade:
+	$(MAKE) ci-eco
+	$(MAKE) ci-grade
 
 ci-layout:
 	$(MAKE) -j1 flow-ci detail_place equivalence signoff-early ci-checks
@@ -30,17 +35,19 @@ ci-function:
 ci-checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths check-bad
 
 # The release 1.1 change: sign-off's function checks on the patched RTL and
-# testbench, and the unit test of the count with its bad case.
+# testbench, the unit test of the count and the proof of mutant 14, each
+# with its bad case.
 ci-eco:
-	$(MAKE) -j1 eco-function eco-unit eco-unit-bad
+	$(MAKE) -j1 eco-function eco-unit eco-unit-bad eco-mutant-proof eco-mutant-proof-bad
 
 # SIGN-OFF
 
 # Release 1.0 from the committed files to GDS, then its ECO for release 1.1,
-# then the sign-off command and the project's own checks on each. The checks
+# then the sign-off command and the project's own checks on each, and last
+# the 1,200 MHz grade in the same way. The checks
 # read the flow's files without naming them as prerequisites, so the views are
-# built first and the rest may then run side by side under -j. The two levels
-# take turns, because two sign-off runs at once do not fit in the machine's
+# built first and the rest may then run side by side under -j. The levels take
+# turns, because two sign-off runs at once do not fit in the machine's
 # memory. -k lets each run report even after a miss.
 signoff:
 	$(MAKE) views
@@ -51,4 +58,5 @@ signoff:
 	  FLOORPLAN_STAGES="global_place detail_place final" \
 	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef || status=1; \
 	$(MAKE) -k eco-signoff-run eco-checks eco-power eco-handoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) grade-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
