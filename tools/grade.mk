@@ -27,7 +27,8 @@ GRADE_ARGS = LEVEL=$(GRADE) BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(ECO_RTL)" LEVEL_
   $(GRADE_FLOW) PERIOD_NS=$(GRADE_PERIOD_NS) SIGNOFF_OUT=build/signoff/grade \
   SIGNOFF_RELEASE_OUT=build/signoff/grade_release SIGNOFF_EARLY_OUT=build/signoff/grade_early
 
-.PHONY: grade-inputs grade-flow grade-global_place grade-detail_place grade-early grade-function
+.PHONY: grade-inputs grade-flow grade-global_place grade-detail_place grade-cts grade-route grade-final grade-views \
+        grade-early grade-equivalence grade-function
 
 grade-inputs: $(ECO_SRC)/patched $(GRADE_SETTINGS) $(GRADE_DIR)/design.json
 
@@ -38,6 +39,9 @@ grade-flow grade-global_place grade-detail_place grade-cts grade-route grade-fin
 
 grade-early: grade-inputs
 	$(MAKE) signoff-early $(GRADE_ARGS)
+
+grade-equivalence: grade-inputs
+	$(MAKE) equivalence $(GRADE_ARGS)
 
 # FUNCTION CHECKS
 
@@ -76,7 +80,8 @@ grade-signoff: grade-inputs
 # CONTINUOUS INTEGRATION
 
 # The function checks at the grade's period, and its flow through global
-# placement with the sign-off command's early checks.
+# placement with the equivalence proof of that netlist and the sign-off
+# command's early checks.
 ci-grade: grade-inputs
 	$(MAKE) grade-function
-	$(MAKE) global_place signoff-early $(GRADE_ARGS)
+	$(MAKE) global_place equivalence signoff-early $(GRADE_ARGS)
