@@ -34,6 +34,9 @@ Plane nodes                    every 16 pixels, 121 per node row
 Codec segments                 64 pixels, 30 per line
 =============================  =========================================
 
+The 1,200 MHz grade runs the same design at a core clock of 1.2 GHz (period
+833.33 ps), with the budgets derived under 1,200 MHz grade.
+
 Color index ``c`` is 0 for R, 1 for G, 2 for B and 3 for W throughout. Column
 ``x`` counts valid pixels from the pixel that carries ``pix_in_sol`` (x = 0)
 and line ``y`` counts lines from the pixel that carries ``pix_in_sof``
@@ -566,3 +569,253 @@ clock tree, with each exception listed, and its own targets are that no 1.0
 cell moves and that the cells added stay within a bound derived from the
 patch's synthesized size.
 
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade (level ``spittal_osc_1200``) is the function of release
+1.1 built afresh from synthesis to GDS at a core clock of 1.2 GHz, period
+833.33 ps. It drops into the chip in place of 1.0 with the outline, ports,
+pins and pin order of 1.0, and its RTL is that of 1.1 unchanged. The latency
+stays at 12 cycles (10.0 ns), a line takes 1,920 cycles, and every rule of
+this note that is counted in cycles holds. The figures come from the sign-off
+run s7 of 1.0 (timing, netlist and power run w3) and from a synthesis probe of
+the 1.1 RTL at 833.33 ps. Figures that rest on the typical-only SRAM views are
+estimates. Where a figure can only come from the layout of the grade, we give
+the budget, and the runs of the grade check it.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The constraints take the period from ``CORE_PERIOD_NS`` (0.83333), and the
+setup uncertainty is 3% of it rounded up to 0.01 ps, 25.00 ps. That leaves
+808.3 ps for a register-to-register path (1.0: 913.0 ps), 104.6 ps less than
+in 1.0. A path whose gates and wires stay therefore keeps its s7 slack less
+104.6 ps, which the tables call "same gates". The crossings and reset ports
+are bounded by 833 ps and keep +72.2 ps (s7: +180.2 ps into
+``u_regs.count_q``) and +342 ps. At SS, 478 of the 46,065 timed endpoints of
+s7 had less than 104.6 ps:
+
+===========================================  =======  ==========  ==================================
+Path group (endpoints)                       s7       Same gates  Grade
+===========================================  =======  ==========  ==================================
+Encoder writes into the write buffer (123)   +22.0    -82.6       fewer hold buffers at the pins
+Zone luminance multiply (12)                 +30.3    -74.3       faster adders, SLVT
+Stage 3 aging gain (61)                      +34.7    -69.9       faster adders, SLVT
+Stages 4 to 6 of the apply (153)             +39.1    -65.5       faster adders, SLVT
+Stress update interpolation (59)             +41.4    -63.2       SLVT
+Plane gain and offset interpolation (35)     +48.7    -55.9       SLVT
+Node row reads (29)                          +60.5    -44.1       SLVT
+Encoder abort and clear, other control (6)   +70.6    -34.0       SLVT
+===========================================  =======  ==========  ==================================
+
+The grade's synthesis runs at high effort, which builds the sums of products
+of these groups for speed (the worst estimated slack of the probe went from
+-131 ps at the default effort to -110 ps), and the repairs of placement, the
+clock tree and routing are free to use SLVT, as in 1.0. No other setting of
+the flow changes for the grade.
+
+The ports keep their external delays in absolute time from the mean clock
+arrival, and the time inside is the period less the external delay and the
+setup uncertainty. Against it stand the port buffers and wire, the hold delay
+of an input, the clock-to-output of an output, the offset of the register from
+the mean and the clock OCV. The used time is the budget of s7 less its slack
+(SS, ps):
+
+=====================================  ========  ==========  ======  =========  ======
+Ports                                  External  Inside 1.0  Inside  Used (s7)  Left
+=====================================  ========  ==========  ======  =========  ======
+``pix_in_*`` into stage 0              375       537.9       433.3   329.3      +104.0
+``pix_out_*`` from stage 11            375       537.9       433.3   155.7      +277.6
+``str_rd_*``, ``node_rd_*`` data       470       443.0       338.3   231.1      +107.2
+``str_wr_ready`` to the drain gates    470       443.0       338.3   332.6      +5.7
+``str_wr_*`` outputs                   470       443.0       338.3   274.7      +63.6
+``str_rd_ready``, ``node_rd_ready``    470       443.0       338.3   208.6      +129.7
+``ahb_*`` in, out (``fab_clk``)        1,800     2,080       2,080   587, 209   same
+=====================================  ========  ==========  ======  =========  ======
+
+The north data inputs spend most of their time on four or five BUFx2 that the
+minimum delay of zero needs at FF whatever the period (s7). ``str_wr_ready``
+passes a few gates into the enables of the drain's clock gates
+(``u_enc.u_gate_queue0``), whose clock runs ahead of the mean, and keeps only
+5.7 ps. Placement keeps those gates near the pin's input buffer, and the
+repair may swap them to SLVT, which gives back about 18% of their delay. The minimum budgets and the shift mode at 100 MHz
+are unchanged.
+
+Paths through the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All three SRAM views give 218 ps from ``clk`` to ``rd_out`` and 50 ps of setup
+and of hold on every input, whatever the slew and load. The delay arcs of the
+macros are derated by 0.90 and 1.10, so read data leaves 196.2 to 239.8 ps
+after the macro clock, and the checks enter at 50 ps (as in the paths of s7).
+A write has 833.33 - 25 - 50 = 758.3 ps from its launching register to a macro
+clocked at the mean, and a read leaves 833.33 - 25 - 239.8 - 14 - 23 =
+531.7 ps behind it. The 14 ps are clock OCV (26.6 ps on the worst path of s7,
+12.8 ps of it given back for the shared trunk), and 23 ps the setup of the
+flop (15 to 26 ps in s7). Hold keeps data at a macro pin until 58 ps after its clock at
+FF, the worst corner (50 ps of hold and 8 ps of uncertainty), and 657 of the
+2,020 hold buffers of 1.0 sit at macro pins. Apart from the encoder writes of
+the first table, the writes into the tables and node rows keep +413.0 and
++90.2 ps with the same gates and the other paths of the codec buffers more
+than +150 ps. These figures are estimates.
+
+Each decoder core serves its two contexts in alternate cycles, and the pointer
+and ``k`` of a context go round two single-cycle stages. In stage A the
+161-bit window of the issuing context (``word1[32:0]`` above ``word0``) is
+shifted right by its 7-bit pointer to 33 bits, while three candidate ends (a
+code without its ones, a raw sample, an escape) are added from the pointer,
+``k`` and the chunk flag. In stage B the count of leading ones (up to 15) and
+the escape choose the end, ``k`` follows the parameter rule, and bit 7 of the
+end enables the ``word0`` clock gate of the context and decides the request.
+Pointer and ``k`` are written at the end of stage B, and the context issues
+again in the next cycle, so each stage must fit in one period. The suffix and
+the prediction follow in stages C and D and do not feed back. In s7 the loop
+kept +136.1 ps in stage A (``b_bits``), +132.1 ps into ``k_param`` and +125.1
+ps into the ``word0`` gate enable. With the same gates that is +31.5, +27.5
+and +20.5 ps, and the loop fits without SLVT.
+
+The aging read and the three multiplies keep the stages of the RTL, and the
+latency stays at 12 cycles. Stage 1 registers the address, the fraction and
+the enables beside the tables, the macro samples the address at the end of
+stage 1, and its read data is the stage 2 register:
+
+=======  ===================================================  =======  ==========
+Stage    Work                                                 s7       Same gates
+=======  ===================================================  =======  ==========
+1        address, fraction and enables beside the tables      +369.1   +264.5
+2        table read, writes into the macro pins               +517.6   +413.0
+3        slope x fraction, plus value x 256 + 128, clamp      +34.7    -69.9
+4, 5     aging gain x plane gain, two 16 x 9 halves, sum      +50.7    -53.9
+6, 7     pixel x product, two 34 x 6 halves, offset, sum      +39.1    -65.5
+=======  ===================================================  =======  ==========
+
+Stage 3 starts at the macro output and has the 531.7 ps above for the signed
+product of the slope and the zero-extended fraction (16 by 9 bits), the 26-bit
+sum and the clamp. The probe builds the sum of products in 463.6 ps without
+OCV, 487 ps with it. Stage 3 is therefore the first place for SLVT. Stages 4 to 6 lack 51 to 66 ps, 6
+to 8% of their logic. Stages 7 and 8 keep +71.1 and +296.0 ps.
+
+SLVT allocation
+~~~~~~~~~~~~~~~
+
+At SS an SLVT gate is about 18% faster than LVT and 38% faster than RVT
+(AND2x2 at 10 ps and 1.44 fF, 22.0, 26.9 and 35.4 ps), which covers the 4 to
+12% that the groups of the first table lack. SLVT goes to their critical cones
+and, as in 1.0, to the clock buffers. 1.0 ended at 6.9% (4,952 of 72,218
+cells, of which 1,168 clock buffers, 3,197 from synthesis and 586 from
+repair). The probe maps 11.0% of its 66,573 cells to SLVT (1.0 at synthesis:
+7.8%). Its worst paths are the plane interpolation into
+``u_planes.plane_gain`` (-127 ps) and the reset fan-out into ``u_regs``
+(-131 ps), a net that placement repair buffers and that kept +195.4 ps in s7. We
+plan for at most 20% of about 74,000 placed cells (the cells of the probe and
+the 7,100 that layout added in 1.0), 12 points below the 32% limit. Flops and
+clock gates come in LVT only, and hold buffers stay RVT.
+
+At FF an SLVT gate is only 14% faster than LVT and 29% faster than RVT (12.8,
+14.8 and 18.1 ps). The hold-critical endpoints of 1.0 are the macro pins (+3.2
+ps at worst in s7), the port registers and the scan paths. No group but the
+write buffer ends there, and it takes no SLVT. The repair fixes setup before
+hold, as in 1.0, and the hold repair pads every end that has less than 5 ps
+at FF.
+
+SLVT leaks about ten times as much as LVT in the TT Liberty of the kit (a
+median of 10.1 over 93 cells, AND2x2 1.46 nW in LVT and 14.87 nW in SLVT). In
+the idle run of w3 the SLVT cells drew 0.105 mW of the 0.186 mW of leakage,
+21.2 nW a cell against 2.5 nW for LVT. A cell moved to SLVT thus adds 18.7 nW
+at idle and 13.3 nW under load. For the same workloads at the clock of the
+grade the dynamic power of 1.0 scales by 1,200 / 1,062.5. At the 32% limit
+(23,700 SLVT cells) idle becomes 1.350 + 0.54 = 1.89 mW and full load
+29.37 + 0.40 = 29.77 mW, an idle share of 6.3% (5.8% at 20%) against 15%, and
+the 60 Hz share is 53.7% against 58%. The power ratios do not bound the SLVT
+share.
+
+Clock tree and macro taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in 1.0. Its limits are absolute, but OCV costs about 1 ps
+of setup per 10 ps of insertion below the shared trunk, and the grade aims at
+the tree of 1.0 (project check of s7, taps from the final report of the flow
+on the same layout, SS):
+
+=================================  =================  ====================
+Item                               1.0                Grade
+=================================  =================  ====================
+Core insertion delay               288.4 ps           350 ps, aim 300 ps
+Register skew                      56.0 ps            80 ps, aim 60 ps
+Port registers from the mean       27.1 ps            30 ps
+Aging table and node row taps      -15.5 to +1.4 ps   0, within 10 ps
+Codec buffer taps                  -15.9 and +0.3 ps  0, within 10 ps
+=================================  =================  ====================
+
+The macro taps stay at the register mean, as in 1.0. A tap 30 ps early would
+give the reads of the aging tables and node rows 30 ps, take 30 ps from their
+writes (+383.0 and +60.2 ps left) and give their write pins about 20 ps of hold
+at FF, where the insertion is 0.66 of that at SS (177.1 against 268.0 ps). It
+is held in reserve for stage 3 and the node rows, should their repair fall
+short.
+
+The worst setup path of s7 ran from the ``pending_valid`` of an emitter
+through the round-robin pick and the write mux into
+``u_enc.u_wrbuf.u_mem/wd_in[33]``, where five BUFx2 hold buffers took 158.1 ps
+and left +22.0 ps. Without them it keeps +75.5 ps with the same gates. They
+serve the short path of the pin from ``pending_value[33]``, which kept +39.4
+ps of hold at FF. About 36 ps at FF was needed, three buffers, and three at
+the pin would leave the select path 8 ps short. The address pins are alike.
+Five of eight carry two or three hold buffers for the short path from
+``header_slot`` and keep +50 to +56 ps of hold at FF, while the select path
+reaches them with +30.7 ps at worst.
+
+The grade keeps the tap of the write buffer at the mean. The select path then
+has 833.33 + 253.3 + 12.8 - 25 - 50 - 278.7 = 745.7 ps from its launching clock
+pin with the arrivals of s7, for the 670.3 ps that the logic of 1.0 took, so
+it closes with up to about 75 ps of hold delay at the pin, two BUFx2 rather
+than five. The hold repair runs after the setup repair of the clock tree
+stage and pads only ends under its 5 ps margin, so the pin must get no more
+than the 36 ps it needs at FF. A tap early enough for that 36 ps and 5 ps of
+margin at FF, 62 ps at SS, would leave the select path +13.5 ps instead of
++75.5 ps, which is why the tap stays at the mean. Should the repair stack
+more buffers on the pin, the delay goes onto the nets of the pending words
+and slot registers ahead of the muxes instead (8 sources, 37 data pins).
+
+IR drop
+~~~~~~~
+
+The grid, the package model and the 117 feed points per rail stay as in 1.0.
+With a fixed grid and fixed sources the static drop grows with the current,
+and we scale each part of the power of s7 in its workload window at TT:
+
+=====================================  ========  ===============  ========
+Part                                   s7 (mW)   Scaling          Grade
+=====================================  ========  ===============  ========
+Standard cells, dynamic                21.42     1,200 / 1,062.5  24.19
+Standard cells, leakage                0.15      SLVT at 32%      0.40
+SRAM views, clock energy               25.72     1,200 / 1,062.5  29.05
+SRAM views, leakage                    1.16      none             1.16
+Macro estimates                        12.40     grade figures    14.04
+Total                                  60.93                      68.84
+=====================================  ========  ===============  ========
+
+The drop on VDD goes from 1.54% (10.8 mV) to about 1.74% (12.2 mV), and on VSS
+from 1.16% to 1.31%, against 2% (14 mV) a rail. It is an estimate, since the
+typical-only macro figures make 64% of the power. The grid holds with 0.26% to
+spare. Should a run of the grade read above 2%, the worst point will again be
+at the node rows in the northeast corner, and the first change is to halve the
+pitch of the M8 and M9 straps there, which takes no signal track.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The outline, pins and pin order are kept, and so are the places of the nine
+macros. The 11,243 um2 of cells of the probe (1.0: 11,081 um2), the scan swap
+of about 1,555 um2 and the macros start at 53.5% of the core (1.0: 53.0%).
+Each macro already sits where its data enters or leaves:
+
+- The codec buffers and the node rows stand under the pins of their streams
+  on the north edge. A move would lengthen port paths that keep 107.2 ps,
+  63.6 ps and 5.7 ps.
+- The aging tables stand on the south edge between the pixel input and the
+  apply. Their tight path is the stage 3 logic behind the read, not wire, and
+  a move east would give stage 4 what it takes from the address of stage 1.
+- Rows are used in turn, and the node row with the least slack (row 2, the
+  southern one, +60.5 ps against +104.5 ps for row 0 in s7) sets the read
+  path. Another stacking would move that row but not remove it.
