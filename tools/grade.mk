@@ -85,3 +85,13 @@ grade-signoff: grade-inputs
 ci-grade: grade-inputs
 	$(MAKE) grade-function
 	$(MAKE) global_place equivalence signoff-early $(GRADE_ARGS)
+
+# PICTURE
+
+# The final stage's picture, cut down for the run records.
+.PHONY: grade-picture
+
+runs/layout_1200.png: $(GRADE_DIR)/final/final.png
+	convert $< -resize 1000x -colors 256 $@
+
+grade-picture: runs/layout_1200.png
