@@ -164,28 +164,72 @@ proc edge {side from to} {
   return [format "%s:%.2f-%.2f" $side $from $to]
 }
 
-set pixel_top [expr { $y1 - $buffer_height - 2 }]
-set_io_pin_constraint -region [edge left [expr { $y0 + 2 }] $pixel_top] \
-  -pin_names [port_names pix_in_*]
-set_io_pin_constraint -region [edge right [expr { $y0 + 2 }] [expr { $y1 - 3 * $row_height_macro - 2 * $row_gap - 2 }]] \
-  -pin_names [port_names pix_out_*]
+# A level that must fit release 1.0's place in the chip takes each signal
+# pin's layer, shape and placement from 1.0's floorplan, which PIN_SOURCE_DEF
+# names, instead of placing its own.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  if { ![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units] } {
+    error "$def_file gives no distance units"
+  }
+  if { ![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins] } {
+    error "$def_file has no PINS section"
+  }
+  set scale [expr { [$tech getDbUnitsPerMicron] / double($def_units) }]
+  set copied 0
+  foreach {match entry} [regexp -all -inline {\n +- ([^;]*;)} $pins] {
+    if { [regexp {USE (POWER|GROUND)} $entry] } { continue }
+    if { ![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+           $entry -> name layer x1 y1 x2 y2 status x y] } {
+      error "unread pin entry in $def_file: [string range $entry 0 80]"
+    }
+    set name [string map {\\ {}} $name]
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" } { error "$def_file names a pin $name that the netlist lacks" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr { round(($x + $x1) * $scale) }] \
+      [expr { round(($y + $y1) * $scale) }] [expr { round(($x + $x2) * $scale) }] [expr { round(($y + $y2) * $scale) }]
+    $bpin setPlacementStatus $status
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if { [[$bterm getNet] getSigType] in {POWER GROUND} } { continue }
+    if { ![llength [$bterm getBPins]] } { error "pin [$bterm getName] is missing from $def_file" }
+  }
+  puts "Pins: $copied copied from $def_file"
+}
 
-set_io_pin_constraint -region [edge top [expr { $x0 + $buffer_width + 2 }] [expr { $x0 + 0.30 * $core_width }]] \
-  -pin_names [port_names str_rd_*]
-set_io_pin_constraint -region [edge top [expr { $x0 + 0.36 * $core_width }] [expr { $write_x - 2 }]] \
-  -pin_names [port_names str_wr_*]
-set_io_pin_constraint -region [edge top [expr { $write_x + $buffer_width + 2 }] [expr { $node_x - 2 }]] \
-  -pin_names [port_names node_rd_*]
+if { [info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne "" } {
+  copy_pins $::env(PIN_SOURCE_DEF)
+} else {
+  set pixel_top [expr { $y1 - $buffer_height - 2 }]
+  set_io_pin_constraint -region [edge left [expr { $y0 + 2 }] $pixel_top] \
+    -pin_names [port_names pix_in_*]
+  set_io_pin_constraint -region [edge right [expr { $y0 + 2 }] [expr { $y1 - 3 * $row_height_macro - 2 * $row_gap - 2 }]] \
+    -pin_names [port_names pix_out_*]
 
-set_io_pin_constraint -region [edge bottom [expr { $x0 + 6 }] [expr { $aging_x - 2 * $channel }]] \
-  -pin_names [concat core_rst_n scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
-set_io_pin_constraint -region [edge bottom [expr { $x0 + 0.62 * $core_width }] [expr { $x0 + 0.95 * $core_width }]] \
-  -pin_names [concat fab_clk fab_rst_n [port_names ahb_*]]
+  set_io_pin_constraint -region [edge top [expr { $x0 + $buffer_width + 2 }] [expr { $x0 + 0.30 * $core_width }]] \
+    -pin_names [port_names str_rd_*]
+  set_io_pin_constraint -region [edge top [expr { $x0 + 0.36 * $core_width }] [expr { $write_x - 2 }]] \
+    -pin_names [port_names str_wr_*]
+  set_io_pin_constraint -region [edge top [expr { $write_x + $buffer_width + 2 }] [expr { $node_x - 2 }]] \
+    -pin_names [port_names node_rd_*]
 
-# The core clock enters at the southwest corner.
-place_pin -pin_name core_clk -layer M5 -location [list [expr { $x0 + 3 }] 0] -force_to_die_boundary
+  set_io_pin_constraint -region [edge bottom [expr { $x0 + 6 }] [expr { $aging_x - 2 * $channel }]] \
+    -pin_names [concat core_rst_n scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
+  set_io_pin_constraint -region [edge bottom [expr { $x0 + 0.62 * $core_width }] [expr { $x0 + 0.95 * $core_width }]] \
+    -pin_names [concat fab_clk fab_rst_n [port_names ahb_*]]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+  # The core clock enters at the southwest corner.
+  place_pin -pin_name core_clk -layer M5 -location [list [expr { $x0 + 3 }] 0] -force_to_die_boundary
+
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
 
 save_stage floorplan
 report_stage floorplan
