@@ -57,8 +57,11 @@ synth: $(BUILD_DIR)/synth/synth.v
 
 # LAYOUT STAGES
 
-$(STAMPS)/floorplan.sha: $(BUILD_DIR)/synth/synth.v FORCE
-	$(call stamp,flow/floorplan.tcl flow/picture.tcl $(FLOW_COMMON) $<)
+# A level that keeps release 1.0's pins names 1.0's floorplan in PIN_SOURCE_DEF.
+PIN_SOURCE_DEF ?=
+
+$(STAMPS)/floorplan.sha: $(BUILD_DIR)/synth/synth.v $(PIN_SOURCE_DEF) FORCE
+	$(call stamp,flow/floorplan.tcl flow/picture.tcl $(FLOW_COMMON) $(PIN_SOURCE_DEF) $<)
 
 $(BUILD_DIR)/floorplan/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call stage,floorplan)

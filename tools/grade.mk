@@ -23,14 +23,18 @@ $(GRADE_DIR)/design.json: eco/design.json $(GRADE_CONFIG) flow/level_design.py
 	@mkdir -p $(GRADE_DIR)
 	python3 flow/level_design.py eco/design.json $(GRADE_CONFIG) $@
 
+# The pins are release 1.0's, copied from its floorplan, so that the grade
+# drops into 1.0's place in the chip.
+GRADE_PINS := build/$(DESIGN)/floorplan/floorplan.def
+
 GRADE_ARGS = LEVEL=$(GRADE) BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(ECO_RTL)" LEVEL_SETTINGS=$(GRADE_SETTINGS) \
-  $(GRADE_FLOW) PERIOD_NS=$(GRADE_PERIOD_NS) SIGNOFF_OUT=build/signoff/grade \
+  $(GRADE_FLOW) PIN_SOURCE_DEF=$(GRADE_PINS) PERIOD_NS=$(GRADE_PERIOD_NS) SIGNOFF_OUT=build/signoff/grade \
   SIGNOFF_RELEASE_OUT=build/signoff/grade_release SIGNOFF_EARLY_OUT=build/signoff/grade_early
 
 .PHONY: grade-inputs grade-flow grade-global_place grade-detail_place grade-cts grade-route grade-final grade-views \
         grade-early grade-equivalence grade-function
 
-grade-inputs: $(ECO_SRC)/patched $(GRADE_SETTINGS) $(GRADE_DIR)/design.json
+grade-inputs: $(ECO_SRC)/patched $(GRADE_SETTINGS) $(GRADE_DIR)/design.json build/$(DESIGN)/floorplan/floorplan.odb
 
 # FLOW
 
