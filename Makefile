@@ -19,7 +19,9 @@ include tools/grade.mk
 # with the layout part and run beside it. The grade waits for the ECO's part,
 # which makes the patched sources that both read.
 # The layout part keeps its order, because its checks read the stages' files.
+# Release 1.0's floorplan comes first, since the grade copies its pins.
 ci:
+	$(MAKE) floorplan
 	$(MAKE) -j3 ci-function ci-layout ci-eco-grade
 
 ci-eco-grade:
