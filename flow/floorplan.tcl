@@ -194,7 +194,7 @@ proc copy_pins {def_file} {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr { round(($x + $x1) * $scale) }] \
       [expr { round(($y + $y1) * $scale) }] [expr { round(($x + $x2) * $scale) }] [expr { round(($y + $y2) * $scale) }]
-    $bpin setPlacementStatus $status
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
     incr copied
   }
   foreach bterm [$block getBTerms] {
