@@ -11,8 +11,11 @@ GRADE_SETTINGS := $(GRADE_DIR)/settings.txt
 # SETTINGS
 
 # The period comes from the sign-off configuration alone. Synthesis at high
-# effort takes a few minutes more and builds faster arithmetic.
-GRADE_FLOW := CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SYNTH_EFFORT=high
+# effort takes a few minutes more and builds faster arithmetic. The routed
+# database's last hold repair keeps 10 ps in hand, because on the first
+# layout sign-off's extraction read the write buffer's data pins 6 ps worse
+# at FF than the flow's (-0.8 against +5.1 ps).
+GRADE_FLOW := CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SYNTH_EFFORT=high ECO_HOLD_MARGIN=10
 
 $(GRADE_SETTINGS): FORCE
 	@mkdir -p $(GRADE_DIR)
