@@ -31,6 +31,11 @@ s11    b51cc9c   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0    
 s12    bea3616   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``11-eco-1.1.rst``
 s12    bea3616   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
 s13    bea3616   release bars      +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``11-eco-1.1.rst``
+g1     7e04180   grade, final      +15.0     0      +5.1 (FF)    0         0      13,579    73,593  ``12-grade-1200.rst``
+s14    7e04180   sign-off, grade   +21.9     0      -0.8 (FF)    0         0      13,579    73,593  ``12-grade-1200.rst``
+g2     94aa01d   grade, final      +21.6     0      +5.1 (FF)    0         0      13,648    73,853  ``12-grade-1200.rst``
+g3     8c400df   grade, final      +21.6     0      +10.0 (FF)   0         0      13,667    74,104  ``12-grade-1200.rst``
+t3     8c400df   sign-off, slack   +21.1     0      +7.5 (FF)    -         -      13,667    74,104  ``12-grade-1200.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -62,3 +67,9 @@ The other records cover checks rather than layouts:
 ``02-reset-x-netlist.rst``, ``03-bench-integration.rst``, ``04-mutants.rst``,
 ``07-power.rst`` (power run w1) and ``09-open-bench-items.rst``. The power run w2 on r3 is in
 ``08-second-reading.rst``.
+
+Runs g1 to g3 are the 1,200 MHz grade, timed by the flow's own extraction
+at 833.33 ps, and s14 and t3 the sign-off command on g1 and g3. s14 failed
+on the grade's own pins and on 0.8 ps of hold at the write buffer, which g2
+and g3 mended (``12-grade-1200.rst``). ``runs/layout_1200.png`` is the
+grade's picture.

@@ -1,0 +1,143 @@
+Release 1.2: the 1,200 MHz grade
+================================
+
+The grade ``spittal_osc_1200`` is the function of release 1.1 built afresh
+at 833.33 ps from the release 1.1 sources, with release 1.0's outline, ports,
+pins and pin order (``doc/spec.rst``, 1,200 MHz grade). The flow's scripts
+are those of 1.0. Three settings of the grade's make include differ: the core
+period, synthesis at high effort and, from run g3 on, a hold margin of 10 ps
+in the last repair of the routed database. From run g2 on the floorplan
+copies 1.0's signal pins.
+
+Runs
+----
+
+=====  ========  ======================================================
+Run    Commit    What it was
+=====  ========  ======================================================
+p2     (work)    synthesis probes of the 1.1 RTL at 833.33 ps, default
+                 and high effort
+g1     7e04180   flow to GDS, pins placed by the flow
+s14    7e04180   sign-off of g1 with every project check
+v1     7e04180   clean clone: 1.0 and the ECO rebuilt, compared by
+                 SHA-256 with the release run s12
+g2     94aa01d   flow to GDS with 1.0's pins, hold margin 5 ps
+g3     8c400df   as g2 with a hold margin of 10 ps in the last repair
+t3     8c400df   sign-off's slack check on g3
+=====  ========  ======================================================
+
+Synthesis
+---------
+
+At the default effort the 1.1 RTL synthesized at 833.33 ps with a worst
+estimated slack of -131.5 ps (TNS -15,286 ps), on the core reset's fan-out
+into ``u_regs`` and the plane interpolation into ``u_planes.plane_gain``. At
+high effort the worst was -109.6 ps and the TNS -9,120 ps, for 65,993 cells
+against 66,582, in 2.1 to 3.9 minutes against 0.7. The grade keeps high
+effort. Release 1.0's synthesis at 941.18 ps estimated -65.1 ps, and its
+first placement then met timing after repair.
+
+Stages
+------
+
+Setup at SS and hold at FF in ps, from the flow's own reports (ideal clocks
+up to detailed placement, placement estimates at the clock tree, extracted
+wires after routing). SLVT is the share of cells.
+
+==============  ============  ============  ============  ======  ======
+Stage           1.0 (r3)      g1            g3            Cells   SLVT
+==============  ============  ============  ============  ======  ======
+global place    -47.4         -39.1         -141.0        68,392  8.7%
+detail place    +33.1         +27.6         +29.9         70,282  8.0%
+clock tree      +14.5, +4.4   +15.1, +3.2   +3.0, +3.8    73,626  9.9%
+route           +7.0, -3.5    +15.0, -3.5   +21.6, -2.7   73,839  10.3%
+eco (final)     +7.0, +5.1    +15.0, +5.1   +21.6, +10.0  74,104  10.2%
+==============  ============  ============  ============  ======  ======
+
+Cells and SLVT are those of g3. The worst setup paths of g3 were:
+
+- global place, -141.0 ps: ``u_pix_in.s0_data[47]`` to ``u_zone.luma1[11]``.
+  The flop drove 29.5 fF across the die with a 380 ps slew, which the
+  repair of detailed placement buffers.
+- detail place, +29.9 ps: ``u_regs.luma_q[26]`` to ``u_zone.luma1[7]``, the
+  zone luminance multiply.
+- clock tree, +3.0 ps: an emitter's ``pending_valid[1]`` through the
+  round-robin pick into ``u_enc.u_wrbuf.u_mem``.
+- route and final, +21.6 ps: ``u_planes.gain_node[0][0][0]`` to
+  ``u_planes.plane_gain[10]``, the plane interpolation, then the write
+  buffer's select path at +24.4 ps.
+
+With 1.0's pins the global placement read 102 ps worse than g1, on a
+pixel input flop that drove the zone luminance multiply across the die. The
+repairs of detailed placement closed the gap, and g3 ends 6.6 ps better than
+g1 at routing.
+
+What failed, and the fixes
+--------------------------
+
+Run s14 on g1 failed two checks of the sign-off command:
+
+- ``frozen``: 512 pin shapes and the order of 501 pins differ from 1.0's
+  final layout. The floorplan had placed the grade's pins by its own
+  constraints, on the right edges but not at 1.0's places::
+
+      fail pins: 512 changes: ahb_haddr[0] (was M5 146.4 0.0 146.424 0.084, is M5 145.248 0.0 145.272 0.084), ...
+
+  The floorplan now copies each signal pin's layer, shape and status from
+  1.0's floorplan DEF when ``PIN_SOURCE_DEF`` names it (commits c4d28d0
+  and 94aa01d). In g2 the PINS section of the grade's floorplan equals 1.0's
+  line for line.
+- ``slack``: hold at FF missed by 0.8 ps at three data pins of the write
+  buffer, in both modes::
+
+      fail hold/func/FF: -0.000781 ns (at least 0), u_enc.g_emit[3].u_emit.g_partial[0].pending_value[100]$_DFF_P_/QN to u_enc.u_wrbuf.u_mem/wd_in[100]; 3 of 43625 endpoints miss
+
+  The flow's own extraction read those pins at +5.1 ps, 5.9 ps better than
+  sign-off's; in 1.0 the two differed by 1.9 ps. The last repair of the
+  routed database now keeps 10 ps of hold at FF for the grade (commit
+  8c400df). It added 251 hold buffers (19 um2) to the routed layout of g2,
+  which is also g3's, and left setup unchanged at +21.6 ps. Sign-off's slack check on g3 (run t3) then read
+  +21.1 ps of setup at SS and +7.5 ps of hold at FF, and passed every item.
+
+Every other check of s14 passed, as did every project check: floorplan
+rules at three stages, gated flops 0.997, SLVT share 0.119, reset X on RTL
+and netlist, reset paths, the scan shift through all eight chains, the
+clock tree at SS (insertion 290.7 ps, skew 55.5 ps, port registers 24.1 ps)
+and the power ratios (idle 4.8%, 60 Hz 53.1%).
+
+SLVT and hold repair
+--------------------
+
+====================================  ==========  ==========  ==========
+Figure                                1.0 (s7)    g1          g3
+====================================  ==========  ==========  ==========
+SLVT share at the final stage         6.9%        11.9%       10.2%
+Hold buffers in the final layout      2,020       1,553       2,619
+Setup, sign-off, SS                   +22.0 ps    +21.9 ps    +21.1 ps
+Hold, sign-off, FF                    +3.2 ps     -0.8 ps     +7.5 ps
+====================================  ==========  ==========  ==========
+
+Of g3's hold buffers, 2,354 come from the repairs of the clock tree and
+routing stages and 251 from the 10 ps margin of the last repair. The SLVT
+share stays at a third of its limit.
+
+Release 1.0 and the ECO unchanged
+---------------------------------
+
+Run v1 rebuilt 1.0 and the ECO from a clean clone of 7e04180, whose
+constraints, synthesis script and make include had changed for the grade.
+The synthesized netlists, final DEF, GDS, Verilog, SPEF, LEF, both SDC files
+and the Liberty views at the three corners equal those of s12 by SHA-256,
+for example::
+
+    fc8a8f657279ea06...  spittal_osc/synth/synth.v
+    bb15218a418c9566...  spittal_osc/final/final.def
+    acf8c507a07756bb...  spittal_osc/final/final.gds
+    a962bf9b46478bd4...  spittal_osc_eco/final/final.def
+    a6d5006d568e64df...  spittal_osc_eco/final/final.gds
+
+Picture
+-------
+
+``runs/layout_1200.png`` is the final stage's picture of g3, cut down by
+``make grade-picture``.
