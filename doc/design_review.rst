@@ -253,3 +253,159 @@ of its own. Each finding stands below with what answers it.
      - The comment gives the figures. Both stay within the limits of
        350 ps and 80 ps.
      - Project check ``check-clock`` on the ECO database.
+
+1,200 MHz grade
+---------------
+
+The plan of the 1,200 MHz grade (specification, 1,200 MHz grade) was
+reviewed from the requirements, the grade's targets and the specification
+alone. The grade's first layout run g1 was made while the plan was written
+and had reached the final database before the review came back, so the
+review judged a plan whose first layout already existed. Each finding is
+answered in the specification. The figures given beside it are those of run
+g3, the layout released for the grade, except where g1 is named. Timing
+figures come from ``checks/grade_groups.tcl`` on the flow's extraction, and
+those of the sign-off command from its slack check on g3, run t3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - With the write buffer's tap at the mean, no count of BUFx2 at a
+       pin serves both corners. The select path into ``wd_in[33]`` has
+       745.7 ps for 670.3 ps of logic, 75.4 ps for hold delay at SS, and
+       the short path needs 41 ps at FF. Two buffers give 29 to 34 ps at
+       FF and three cost 83 to 95 ps at SS. The address pins fall to
+       -73.9 ps with the same gates.
+     - high
+     - The flow's hold repair places the delay, and each of the 138 input
+       pins is reported on its own with its slack and the hold buffers in
+       its fan-in. Sign-off's extraction reads the write buffer's pins
+       worse at FF than the flow's, by about 6 ps on g1, where run s14
+       missed hold by 0.8 ps at ``wd_in[100]`` that the flow had read at
+       +5.1 ps. After that miss the last repair of the routed
+       database keeps a hold margin of 10 ps for the grade (commit
+       8c400df), against 5 ps before. The g1 figures stand here for that
+       failure alone.
+     - Run t3 on g3, +7.5 ps of hold at FF and +21.1 ps of setup at SS,
+       with all 36 items passed. The per-pin table of g3 on the flow's
+       extraction, 138 pins with setup at SS of +28.8 ps at worst, hold at
+       FF of +10.5 ps at worst and 0 to 7 hold buffers in a pin's fan-in.
+       Sign-off reads the same pins' hold 1.2 to 4.7 ps lower, +8.6 ps at
+       worst.
+   * - R18
+     - The enables of ``u_enc.u_gate_queue0`` (from ``str_wr_ready``,
+       +5.7 ps with the same gates) and of the decoder's ``word0`` gates
+       (+20.5 ps) are checked at a gate clock that runs ahead of the mean
+       by the tree below it. With 11.6 ps more tree they fall to -5.9 and
+       +8.9 ps, and at the 350 ps limit to -55.9 and -41.1 ps.
+     - high
+     - No new flow rule. The flow sets no bound on the tree below a gate,
+       and none is added, because the sign-off command's gating setup
+       check at SS times each enable at the gate's own clock pin. Whatever
+       tree is built below the gate is counted there, and a layout whose
+       tree eats the slack fails sign-off. That check and the figures of
+       the released layout hold the risk. The ``str_wr_ready`` budget
+       gives the 82.4 ps of LVT gates on the path and the 15 ps that SLVT
+       would give back.
+     - At SS in g3 the enable of ``u_gate_queue0`` keeps +46.4 ps from
+       ``str_wr_ready`` and the ``word0`` gates +96.4 to +131.4 ps, with
+       56 to 81 ps of tree below the gates through one or two buffers.
+       Run t3 reads +47.1 ps and +102.0 to +137.0 ps at these enables.
+   * - R19
+     - The read slacks of s7 rest on taps up to 15.5 ps early, which the
+       target of 0 within 10 ps gives up. Stage 3 could fall from -69.9 to
+       -95.4 ps and the node row reads from -44.1 to -69.6 ps. The read
+       budget is 531.5 ps, not 531.7 ps, and its 14 ps of OCV grow to
+       about 16.7 ps at the 350 ps limit.
+     - high
+     - No new flow rule. The flow aims each tap at the mean within 10 ps
+       at the clock tree stage and bounds none after it. The read budgets
+       are taken with the tap offset that the layout has, and the
+       sign-off command's setup check at SS times each read with its tap
+       where it lies, so a late tap that costs a read its slack fails
+       sign-off. The budget of 531.5 ps and its OCV at the limit are
+       stated, and an early tap is not a setting of the flow.
+     - g3's taps at SS lie at -7.0 to +2.2 ps for the aging tables and
+       -15.3 to -7.9 ps for the node rows, with the read buffer at
+       -11.7 ps and the write buffer at -10.7 ps. Stage 3 keeps +39.8 ps
+       and the node row reads +46.7 ps of setup at SS, and run t3 passes
+       setup at SS.
+   * - R20
+     - Nothing showed that SLVT closes the groups. The probe has
+       ``u_planes.plane_gain`` at -127 ps and -110 ps at high effort with
+       11% SLVT already, the 18% gain applies only to gates not yet SLVT,
+       stage 3 is +44.5 ps by the probe and -69.9 ps by the table, and no
+       group had a placed figure.
+     - high
+     - Every group of the first table is held to setup of 0 or more after
+       detailed placement with repair and at sign-off. The fallbacks are
+       useful skew within 80 ps, then SLVT above 20%.
+     - At SS the groups of g3 keep +29.9 to +109.5 ps after detailed
+       placement (ideal clocks) and +21.7 to +54.7 ps at the final
+       database, the worst being the zone luminance multiply and the plane
+       interpolation, with 8.0% and 10.2% SLVT (specification, Timing
+       budget). Run t3 gives +21.1 ps at SS. Neither fallback was needed.
+   * - R21
+     - The latency table's row "6, 7" gives +39.1 and -65.5 ps, while the
+       text gives stages 7 and 8 +71.1 and +296.0 ps, and "lack 51 to
+       66 ps" does not match the rows' 53.9 and 65.5 ps.
+     - medium
+     - Row 6 is stage 6 alone, and stages 7 and 8 have rows of their own.
+       +71.1 and +296.0 ps are the grade's figures with the same gates
+       (s7: +175.7 and +400.6 ps), so stage 7 stays out of the first
+       table. The shortfall reads 54 to 66 ps.
+     - The layout of s7 timed by the same script gives stage 7 +170.6 ps
+       and stage 8 +394.5 ps at SS. g3 gives +104.3 and +235.4 ps.
+   * - R22
+     - The IR scaling starts from 21.42 mW of cell power while the power
+       ratios use 29.37 mW at full load, and the parts of s7 add to
+       60.85 mW, not 60.93 mW. At 29.37 mW the total is 74.02 mW and the
+       drop 1.87% on VDD, with 0.13% to spare.
+     - medium
+     - The IR check's workload is named, the whole ``test=workload`` run.
+       The 0.09 mW of SRAM pin switching that completes 60.93 mW is
+       listed, the grade's total is 68.93 mW, and the full-load case
+       (74.11 mW, 1.87% and 1.41%) is given beside it.
+     - Arithmetic. The sign-off IR check has not yet run on g3. On g1 it
+       read 1.74% (12.2 mV) on VDD and 1.31% (9.1 mV) on VSS at 68.4 mW,
+       against 2% (run s14). The figure of g3 comes from the release run
+       and is recorded in ``runs/12-grade-1200.rst``.
+   * - R23
+     - The start at 53.5% is not set against the 53% target, the scan area
+       of the 1.1 flops has no basis, and the area is not taken from the
+       high-effort netlist.
+     - medium
+     - The area is the grade's high-effort netlist after the scan swap
+       (12,806.9 um2, 1,555.1 um2 of it for 21,332 flops) with the macros,
+       and the floorplan check's tolerance of 1.5 points is stated.
+     - Not yet covered. The floorplan check has not run on g3, and the
+       project checks of the release run cover it at global placement,
+       detailed placement and the final database.
+   * - R24
+     - The write budget of 758.3 ps leaves out the 14 ps of clock OCV
+       (744.3 ps), and hold until 58 ps after the macro clock leaves out
+       about 9 ps of hold OCV at FF (67 ps).
+     - low
+     - Both corrected in the specification, Paths through the SRAMs.
+     - Arithmetic only. The timed case is the write buffer of R17.
+   * - R25
+     - The AND2x2 delays of 22.0, 26.9 and 35.4 ps at SS and 12.8, 14.8
+       and 18.1 ps at FF are at 2.88 fF, not 1.44 fF. 7.8% SLVT at
+       synthesis does not match 3,197 of about 64,574 cells. LVT leakage
+       should be about 1.2 nW a cell, and 13.3 nW under load has no basis.
+     - low
+     - The load now reads 2.88 fF. The other three stand with their basis
+       given. 7.8% is 5,082 of the 65,115 cells of 1.0's released netlist,
+       3,197 of which stayed SLVT to the end. 2.5 nW is over the 30,104
+       LVT cells alone, and 1.2 nW counts the 37,162 RVT cells too.
+       13.3 nW is w3's full-load run, 15.7 against 2.3 nW a cell.
+     - The kit's SS and FF Liberty, whose AND2x2 gives 18.3, 22.4 and
+       29.8 ps and 11.0, 12.6 and 15.6 ps at 1.44 fF. The cell-by-cell
+       leakage of w3's idle and full-load runs.

@@ -581,7 +581,12 @@ this note that is counted in cycles holds. The figures come from the sign-off
 run s7 of 1.0 (timing, netlist and power run w3) and from a synthesis probe of
 the 1.1 RTL at 833.33 ps. Figures that rest on the typical-only SRAM views are
 estimates. Where a figure can only come from the layout of the grade, we give
-the budget, and the runs of the grade check it.
+the budget, and the runs of the grade check it. Figures marked "(run g3)"
+come from g3, the layout released for the grade, with its timing from
+``checks/grade_groups.tcl`` on the flow's own extraction. Run t3 is the
+sign-off command's slack check on g3. Figures of the grade's first layout,
+run g1, are kept only where they explain the failure of its sign-off run
+s14 or where g3 has no figure yet, and are named as g1's.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -611,8 +616,41 @@ Encoder abort and clear, other control (6)   +70.6    -34.0       SLVT
 The grade's synthesis runs at high effort, which builds the sums of products
 of these groups for speed (the worst estimated slack of the probe went from
 -131 ps at the default effort to -110 ps), and the repairs of placement, the
-clock tree and routing are free to use SLVT, as in 1.0. No other setting of
-the flow changes for the grade.
+clock tree and routing are free to use SLVT, as in 1.0. The last repair of
+the routed database keeps a larger hold margin (Clock tree and macro taps),
+and the floorplan copies the signal pins of 1.0 from its floorplan. No other
+setting of the flow changes for the grade.
+
+The probe alone does not show that SLVT closes these groups. It already
+mapped 11% of its cells to SLVT and still ended at -110 ps, with
+``u_planes.plane_gain`` at -127 ps, and the gain of SLVT applies only to gates
+that are not yet SLVT. Each group is therefore held to figures of the layout.
+After the detailed placement stage and its repair every group keeps setup of 0
+or more at SS with ideal clocks, and after routing the sign-off setup at SS is
+0 or more. Should a group stay short at placement, the first fallback is
+useful skew within the 80 ps skew limit, and the second an SLVT share above
+20%, up to the 32% limit. Neither fallback was needed. The released layout
+meets both bounds in every group, with 8.0% SLVT after detailed placement and
+10.2% at the end (run g3, worst slack in ps, placed with ideal clocks and
+estimated wires, final with the extraction):
+
+==================================================  ==========  ==========  ==========
+Path group                                          Placed, SS  Final, SS   Final, FF
+==================================================  ==========  ==========  ==========
+Encoder writes into the write buffer                +109.5      +28.8       +10.5
+Zone luminance multiply                             +29.9       +42.3       +104.4
+Stage 3 aging gain                                  +36.3       +39.8       +75.3
+Stages 4 to 6 of the apply                          +38.6       +27.6       +10.1
+Stress update interpolation                         +30.2       +26.6       +41.7
+Plane gain and offset interpolation                 +35.6       +21.7       +55.8
+Node row reads                                      +33.6       +46.7       +225.1
+Encoder abort and clear, every encoder register     +48.5       +54.7       +10.2
+==================================================  ==========  ==========  ==========
+
+Setup is taken at SS and hold at FF. On its own extraction the sign-off
+command gives g3 +21.1 ps of setup at SS, at ``u_planes.plane_gain[10]``, and
++7.5 ps of hold at FF, at a write pin of ``u_aging.u_table[3]``, and its slack
+check passes all 36 items (run t3).
 
 The ports keep their external delays in absolute time from the mean clock
 arrival, and the time inside is the period less the external delay and the
@@ -635,11 +673,27 @@ Ports                                  External  Inside 1.0  Inside  Used (s7)  
 
 The north data inputs spend most of their time on four or five BUFx2 that the
 minimum delay of zero needs at FF whatever the period (s7). ``str_wr_ready``
-passes a few gates into the enables of the drain's clock gates
-(``u_enc.u_gate_queue0``), whose clock runs ahead of the mean, and keeps only
-5.7 ps. Placement keeps those gates near the pin's input buffer, and the
-repair may swap them to SLVT, which gives back about 18% of their delay. The minimum budgets and the shift mode at 100 MHz
-are unchanged.
+passes its input buffer and three gates into the enable of the drain's clock
+gate ``u_enc.u_gate_queue0`` and keeps only 5.7 ps with the same gates. The
+enable of each ``word0`` gate of the decoder keeps +20.5 ps in the same way
+(Paths through the SRAMs). Both are checked at the clock pin of the gate,
+which runs ahead of the register mean by the tree below the gate, so every ps
+of tree added below these gates comes off both slacks. The flow sets no bound
+on that tree. The sign-off command times each enable with a clock gating
+setup check at the gate's own clock pin, at SS as at the other corners, so
+the tree below the gate is counted as built. Of the 338.3 ps inside for
+``str_wr_ready``, the three gates took 120.5 ps in s7, 82.4 ps of it in two
+LVT gates, and the repair is free to swap those two to SLVT, which gives back
+about 15 ps. The minimum budgets and the shift mode at 100 MHz are unchanged.
+
+In g3 the enable of ``u_gate_queue0`` keeps +46.4 ps from ``str_wr_ready``
+at SS, which is also the worst path from the port, and the enables of the
+``word0`` gates keep +96.4 to +131.4 ps. The gates' clocks run 59 to 81 ps
+ahead of the register mean. Their leaves lie 56 to 81 ps below them on
+average, behind one buffer at five gates and two at the other four (run g3).
+The gating setup check of run t3 reads +47.1 ps at ``u_gate_queue0`` and
++102.0 to +137.0 ps at the ``word0`` gates at SS. In t3 the path from the
+port passes its input buffer and four gates, all SLVT.
 
 Paths through the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,13 +702,15 @@ All three SRAM views give 218 ps from ``clk`` to ``rd_out`` and 50 ps of setup
 and of hold on every input, whatever the slew and load. The delay arcs of the
 macros are derated by 0.90 and 1.10, so read data leaves 196.2 to 239.8 ps
 after the macro clock, and the checks enter at 50 ps (as in the paths of s7).
-A write has 833.33 - 25 - 50 = 758.3 ps from its launching register to a macro
-clocked at the mean, and a read leaves 833.33 - 25 - 239.8 - 14 - 23 =
-531.7 ps behind it. The 14 ps are clock OCV (26.6 ps on the worst path of s7,
-12.8 ps of it given back for the shared trunk), and 23 ps the setup of the
-flop (15 to 26 ps in s7). Hold keeps data at a macro pin until 58 ps after its clock at
-FF, the worst corner (50 ps of hold and 8 ps of uncertainty), and 657 of the
-2,020 hold buffers of 1.0 sit at macro pins. Apart from the encoder writes of
+A write has 833.33 - 25 - 50 - 14 = 744.3 ps from its launching register to a
+macro clocked at the mean, and a read leaves 833.33 - 25 - 239.8 - 14 - 23 =
+531.5 ps behind it, less the time by which the macro's tap is late. The 14 ps
+are clock OCV (26.6 ps on the worst path of s7, 12.8 ps of it given back for
+the shared trunk), which grows to about 16.7 ps at the limit of 350 ps of
+insertion, and 23 ps is the setup of the flop (15 to 26 ps in s7). Hold keeps
+data at a macro pin until about 67 ps after its clock at FF, the worst corner
+(50 ps of hold, 8 ps of uncertainty and about 9 ps of clock OCV), and 657 of
+the 2,020 hold buffers of 1.0 sit at macro pins. Apart from the encoder writes of
 the first table, the writes into the tables and node rows keep +413.0 and
 +90.2 ps with the same gates and the other paths of the codec buffers more
 than +150 ps. These figures are estimates.
@@ -679,50 +735,65 @@ latency stays at 12 cycles. Stage 1 registers the address, the fraction and
 the enables beside the tables, the macro samples the address at the end of
 stage 1, and its read data is the stage 2 register:
 
-=======  ===================================================  =======  ==========
-Stage    Work                                                 s7       Same gates
-=======  ===================================================  =======  ==========
-1        address, fraction and enables beside the tables      +369.1   +264.5
-2        table read, writes into the macro pins               +517.6   +413.0
-3        slope x fraction, plus value x 256 + 128, clamp      +34.7    -69.9
-4, 5     aging gain x plane gain, two 16 x 9 halves, sum      +50.7    -53.9
-6, 7     pixel x product, two 34 x 6 halves, offset, sum      +39.1    -65.5
-=======  ===================================================  =======  ==========
+=======  ===================================================  =======  ==========  ========
+Stage    Work                                                 s7       Same gates  g3
+=======  ===================================================  =======  ==========  ========
+1        address, fraction and enables beside the tables      +369.1   +264.5      -
+2        table read, writes into the macro pins               +517.6   +413.0      -
+3        slope x fraction, plus value x 256 + 128, clamp      +34.7    -69.9       +39.8
+4, 5     aging gain x plane gain, two 16 x 9 halves, sum      +50.7    -53.9       -
+6        pixel x product, two 34 x 6 halves, offset           +39.1    -65.5       +27.6
+7        sum of the two halves, floor shift                   +175.7   +71.1       +104.3
+8        clamp or bypass                                      +400.6   +296.0      +235.4
+=======  ===================================================  =======  ==========  ========
 
-Stage 3 starts at the macro output and has the 531.7 ps above for the signed
+Stage 3 starts at the macro output and has the 531.5 ps above for the signed
 product of the slope and the zero-extended fraction (16 by 9 bits), the 26-bit
 sum and the clamp. The probe builds the sum of products in 463.6 ps without
-OCV, 487 ps with it. Stage 3 is therefore the first place for SLVT. Stages 4 to 6 lack 51 to 66 ps, 6
-to 8% of their logic. Stages 7 and 8 keep +71.1 and +296.0 ps.
+OCV, 487 ps with it, which would leave about +44 ps, while the gates of 1.0
+leave -69.9 ps. Stage 3 is therefore the first place for SLVT, and the placed
+layout decides between the two. Stages 4 to 6 lack 54 to 66 ps with the same
+gates, 6 to 8% of their logic. Stages 7 and 8 keep +71.1 and +296.0 ps with
+the same gates, so neither is in the first table. The column g3 gives the
+worst setup at SS of the final layout, and its row 6 holds the worst of
+stages 4 to 6, which lies in stage 6 (run g3).
 
 SLVT allocation
 ~~~~~~~~~~~~~~~
 
 At SS an SLVT gate is about 18% faster than LVT and 38% faster than RVT
-(AND2x2 at 10 ps and 1.44 fF, 22.0, 26.9 and 35.4 ps), which covers the 4 to
-12% that the groups of the first table lack. SLVT goes to their critical cones
+(AND2x2, A to Y rising, at 10 ps and 2.88 fF, 22.0, 26.9 and 35.4 ps), which
+covers the 4 to 12% that the groups of the first table lack. SLVT goes to their critical cones
 and, as in 1.0, to the clock buffers. 1.0 ended at 6.9% (4,952 of 72,218
 cells, of which 1,168 clock buffers, 3,197 from synthesis and 586 from
-repair). The probe maps 11.0% of its 66,573 cells to SLVT (1.0 at synthesis:
-7.8%). Its worst paths are the plane interpolation into
+repair). The probe maps 11.0% of its 66,573 cells to SLVT. 1.0 mapped 7.8% at
+synthesis, 5,082 of the 65,115 cells of its released netlist, and 3,197 of
+them were still SLVT at the end. The probe's worst paths are the plane
+interpolation into
 ``u_planes.plane_gain`` (-127 ps) and the reset fan-out into ``u_regs``
 (-131 ps), a net that placement repair buffers and that kept +195.4 ps in s7. We
 plan for at most 20% of about 74,000 placed cells (the cells of the probe and
 the 7,100 that layout added in 1.0), 12 points below the 32% limit. Flops and
-clock gates come in LVT only, and hold buffers stay RVT.
+clock gates come in LVT only, and hold buffers stay RVT. The grade's
+synthesis mapped 8.2% (5,398 of 65,984 cells). The released layout holds
+8.0% SLVT of 70,282 cells after detailed placement and 10.2% of 74,104 cells
+at the end (run g3).
 
 At FF an SLVT gate is only 14% faster than LVT and 29% faster than RVT (12.8,
-14.8 and 18.1 ps). The hold-critical endpoints of 1.0 are the macro pins (+3.2
+14.8 and 18.1 ps at the same point). The hold-critical endpoints of 1.0 are the macro pins (+3.2
 ps at worst in s7), the port registers and the scan paths. No group but the
 write buffer ends there, and it takes no SLVT. The repair fixes setup before
 hold, as in 1.0, and the hold repair pads every end that has less than 5 ps
-at FF.
+at FF, with a larger margin in the grade's last repair (Clock tree and macro
+taps).
 
 SLVT leaks about ten times as much as LVT in the TT Liberty of the kit (a
 median of 10.1 over 93 cells, AND2x2 1.46 nW in LVT and 14.87 nW in SLVT). In
 the idle run of w3 the SLVT cells drew 0.105 mW of the 0.186 mW of leakage,
-21.2 nW a cell against 2.5 nW for LVT. A cell moved to SLVT thus adds 18.7 nW
-at idle and 13.3 nW under load. For the same workloads at the clock of the
+21.2 nW a cell against 2.5 nW for an LVT cell (0.076 mW over 30,104 LVT
+cells, while the 37,162 RVT cells drew 0.005 mW). A cell moved to SLVT thus
+adds 18.7 nW at idle, and 13.3 nW under load, where the full-load run of w3
+gives 15.7 nW an SLVT cell and 2.3 nW an LVT cell. For the same workloads at the clock of the
 grade the dynamic power of 1.0 scales by 1,200 / 1,062.5. At the 32% limit
 (23,700 SLVT cells) idle becomes 1.350 + 0.54 = 1.89 mW and full load
 29.37 + 0.40 = 29.77 mW, an idle share of 6.3% (5.8% at 20%) against 15%, and
@@ -734,25 +805,49 @@ Clock tree and macro taps
 
 The tree is built as in 1.0. Its limits are absolute, but OCV costs about 1 ps
 of setup per 10 ps of insertion below the shared trunk, and the grade aims at
-the tree of 1.0 (project check of s7, taps from the final report of the flow
-on the same layout, SS):
+the tree of 1.0. The column 1.0 comes from the project check of s7, with the
+taps from the flow's final report of the same layout. The column g3 comes
+from the flow's final report of g3, with the taps from the group timing of
+its final layout (run g3). All figures are at SS:
 
-=================================  =================  ====================
-Item                               1.0                Grade
-=================================  =================  ====================
-Core insertion delay               288.4 ps           350 ps, aim 300 ps
-Register skew                      56.0 ps            80 ps, aim 60 ps
-Port registers from the mean       27.1 ps            30 ps
-Aging table and node row taps      -15.5 to +1.4 ps   0, within 10 ps
-Codec buffer taps                  -15.9 and +0.3 ps  0, within 10 ps
-=================================  =================  ====================
+=================================  =================  =================================  =========================
+Item                               1.0                Grade                              g3
+=================================  =================  =================================  =========================
+Core insertion delay               288.4 ps           350 ps, aim 300 ps                 311.6 ps, mean 280.3 ps
+Register skew                      56.0 ps            80 ps, aim 60 ps                   54.6 ps
+Port registers from the mean       27.1 ps            aim 30 ps, bar 41.7 ps             31.3 ps, 9 of 429 over 30
+Aging table and node row taps      -15.5 to +1.4 ps   0, within 10 ps at the tree stage  -15.3 to +2.2 ps
+Codec buffer taps                  -15.9 and +0.3 ps  0, within 10 ps at the tree stage  -11.7 and -10.7 ps
+=================================  =================  =================================  =========================
 
-The macro taps stay at the register mean, as in 1.0. A tap 30 ps early would
-give the reads of the aging tables and node rows 30 ps, take 30 ps from their
-writes (+383.0 and +60.2 ps left) and give their write pins about 20 ps of hold
-at FF, where the insertion is 0.66 of that at SS (177.1 against 268.0 ps). It
-is held in reserve for stage 3 and the node rows, should their repair fall
-short.
+The flow's report takes each arrival midway between early and late. The
+project's clock tree check takes the latest late and the earliest early
+arrival instead, so it reads insertion and skew higher than the report. It
+has not run on g3, and the project checks of the release run s15 give its
+figures. The report already puts the latest register 11.6 ps past the aim of
+300 ps, within the limit of 350 ps. The port registers of g3 sit up to
+31.3 ps from the mean, at ``u_enc.str_wr_data[88]``, and 9 of the 429 lie
+beyond 30 ps. That is over the 30 ps at which 1.0's plan aimed and within the
+bar of sign-off's clock check, 5% of the period or 41.7 ps. At FF the worst
+is 26.4 ps.
+
+The flow hangs each SRAM's clock pin, through a buffer of its own, on a net
+of the ungated tree. At the clock tree stage, on placement estimates, it
+tries the five nets that its estimate ranks nearest the register mean and
+keeps the first that brings the pin within 10 ps of it, or else the best of
+the five. No bound holds the taps after that stage. The read budgets above
+are therefore taken with the offset that the layout gives each tap, and the
+sign-off command's setup check at SS times each read and write with its tap
+where it lies. A tap that is late comes off the read behind it, and an early
+one off the writes into it. In g3 the aging tables lie at -7.0 to +2.2 ps at
+SS, the latest being ``u_aging.u_table[3]``, the node rows at -15.3 to
+-7.9 ps, the read buffer at -11.7 ps and the write buffer at -10.7 ps. Stage
+3 keeps +39.8 ps and the node row reads +46.7 ps at SS (run g3). A tap 30 ps
+early would give the reads of the aging tables and node rows 30 ps, take
+30 ps from their writes (+383.0 and +60.2 ps left) and give their write pins
+about 20 ps of hold at FF, where the insertion is 0.66 of that at SS (177.1
+against 268.0 ps). The flow has no setting for such a tap, and g3 does not
+need one.
 
 The worst setup path of s7 ran from the ``pending_valid`` of an emitter
 through the round-robin pick and the write mux into
@@ -765,40 +860,83 @@ Five of eight carry two or three hold buffers for the short path from
 ``header_slot`` and keep +50 to +56 ps of hold at FF, while the select path
 reaches them with +30.7 ps at worst.
 
-The grade keeps the tap of the write buffer at the mean. The select path then
+The flow aims the tap of the write buffer at the mean, as every tap. The select path then
 has 833.33 + 253.3 + 12.8 - 25 - 50 - 278.7 = 745.7 ps from its launching clock
-pin with the arrivals of s7, for the 670.3 ps that the logic of 1.0 took, so
-it closes with up to about 75 ps of hold delay at the pin, two BUFx2 rather
-than five. The hold repair runs after the setup repair of the clock tree
-stage and pads only ends under its 5 ps margin, so the pin must get no more
-than the 36 ps it needs at FF. A tap early enough for that 36 ps and 5 ps of
-margin at FF, 62 ps at SS, would leave the select path +13.5 ps instead of
-+75.5 ps, which is why the tap stays at the mean. Should the repair stack
-more buffers on the pin, the delay goes onto the nets of the pending words
-and slot registers ahead of the muxes instead (8 sources, 37 data pins).
+pin with the arrivals of s7, for the 670.3 ps that the logic of 1.0 took,
+which leaves 75.4 ps for hold delay at SS. The hold repair runs after the
+setup repair of the clock tree stage and pads ends under its 5 ps margin, so
+the short path needs 41 ps at FF. No count of BUFx2 at the pin gives both.
+Two give 29 to 34 ps at FF, 2 to 7 ps short, and three cost 83 to 95 ps at
+SS, 8 to 20 ps more than the select path has. The address pins are tighter,
+at -73.9 ps with the same gates. The flow sets no rule on where the hold
+delay goes. Its hold repair chooses between the pin and the nets of the
+pending words and slot registers ahead of the muxes (8 sources, 37 data
+pins), and the repairs may give the pick and write-select cone SLVT. A tap
+early enough for the 41 ps at FF, 62 ps at SS, would leave the select path
++13.5 ps instead of +75.5 ps, which is why no such tap is planned.
+
+Each of the 138 input pins of the write buffer (128 ``wd_in``, 8 ``addr_in``,
+``we_in`` and ``ce_in``), the 123 endpoints of the first table among them, is
+held on its own to setup of 0 or more at SS and hold of 0 or more at FF, and
+reported with the hold buffers in its fan-in. Sign-off's extraction reads
+these pins worse at FF than the flow's. On g1 the gap was about 6 ps, and
+run s14 missed hold at ``wd_in[100]`` by 0.8 ps and at ``wd_in[87]`` and
+``wd_in[104]`` by 0.3 ps, on short paths from ``pending_value`` with no hold
+buffer, where the flow's extraction had read +5.1 ps (run g1, kept here for
+that failure). Since commit 8c400df the last repair of the routed database
+therefore pads every end under 10 ps of hold for the grade, against 5 ps
+before. On g3 it added 251 hold buffers and left setup at +21.6 ps in the
+flow.
+
+=========================================  =======  =============
+Write buffer pins of g3, worst slack (ps)  Flow     Sign-off (t3)
+=========================================  =======  =============
+Setup of the 128 ``wd_in`` at SS           +28.8    +35.5
+Hold of the 128 ``wd_in`` at FF            +10.5    +8.6
+Setup of the 8 ``addr_in`` at SS           +96.2    +106.9
+Hold of the 8 ``addr_in`` at FF            +25.3    +22.4
+=========================================  =======  =============
+
+The flow places the tap 10.7 ps early at SS and 3.0 ps early at FF. With its
+extraction the worst setup lies at ``wd_in[98]``, behind two hold buffers,
+and the worst hold at ``wd_in[106]``, behind none. Of the 138 pins, 26 have
+no hold buffer in their fan-in, among them every address pin, 86 have one to
+three and 26 have four to seven (run g3). At each pin sign-off reads hold at
+FF 1.2 to 4.7 ps lower than the flow and setup at SS 5 to 12 ps higher
+(run t3).
 
 IR drop
 ~~~~~~~
 
 The grid, the package model and the 117 feed points per rail stay as in 1.0.
-With a fixed grid and fixed sources the static drop grows with the current,
-and we scale each part of the power of s7 in its workload window at TT:
+With a fixed grid and fixed sources the static drop grows with the current.
+The sign-off IR check takes its power from the whole ``test=workload`` run on
+the final netlist, about 18.9 us in 1.0, and not from the eight-line video
+window of the power table. Its standard cells therefore draw less than the
+full load of the power ratios, 21.42 against 26.00 mW of dynamic power in
+1.0. We scale each part of the sign-off power of s7 at TT:
 
 =====================================  ========  ===============  ========
 Part                                   s7 (mW)   Scaling          Grade
 =====================================  ========  ===============  ========
 Standard cells, dynamic                21.42     1,200 / 1,062.5  24.19
 Standard cells, leakage                0.15      SLVT at 32%      0.40
-SRAM views, clock energy               25.72     1,200 / 1,062.5  29.05
+SRAM views, clock energy               25.71     1,200 / 1,062.5  29.04
+SRAM views, pin switching              0.09      1,200 / 1,062.5  0.10
 SRAM views, leakage                    1.16      none             1.16
 Macro estimates                        12.40     grade figures    14.04
-Total                                  60.93                      68.84
+Total                                  60.93                      68.93
 =====================================  ========  ===============  ========
 
 The drop on VDD goes from 1.54% (10.8 mV) to about 1.74% (12.2 mV), and on VSS
-from 1.16% to 1.31%, against 2% (14 mV) a rail. It is an estimate, since the
-typical-only macro figures make 64% of the power. The grid holds with 0.26% to
-spare. Should a run of the grade read above 2%, the worst point will again be
+from 1.16% to 1.31%, against 2% (14 mV) a rail. At the full load of the video
+window instead, 29.37 mW of dynamic cell power, the total is 74.11 mW and the
+drops about 1.87% and 1.41%, which leaves 0.13% on VDD. Both are estimates,
+since the typical-only macro figures make 64% of the power. On g1 the
+sign-off IR check read 1.74% (12.2 mV) on VDD and 1.31% (9.1 mV) on VSS at
+68.4 mW (run s14). The check has not yet run on g3. The release run s15 gives
+its figure, which is recorded in ``runs/12-grade-1200.rst``. Should a run of
+the grade read above 2%, the worst point will again be
 at the node rows in the northeast corner, and the first change is to halve the
 pitch of the M8 and M9 straps there, which takes no signal track.
 
@@ -806,9 +944,14 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 The outline, pins and pin order are kept, and so are the places of the nine
-macros. The 11,243 um2 of cells of the probe (1.0: 11,081 um2), the scan swap
-of about 1,555 um2 and the macros start at 53.5% of the core (1.0: 53.0%).
-Each macro already sits where its data enters or leaves:
+macros. The area is that of the grade's high-effort netlist, 11,251.8 um2 of
+cells (1.0: 11,081.0 um2) and 12,806.9 um2 after the scan swap of its 21,332
+flops (1,555.1 um2, 1.0: 1,551.0 um2). With the 5,296.9 um2 of the macros
+they start at 53.5% of the core (1.0: 53.0%). The floorplan check holds the
+start to 53% within 1.5 points either way. It has not yet run on g3, and
+the project checks of the release run s15 cover it at global placement,
+detailed placement and the final database. Each macro already sits where its
+data enters or leaves:
 
 - The codec buffers and the node rows stand under the pins of their streams
   on the north edge. A move would lengthen port paths that keep 107.2 ps,

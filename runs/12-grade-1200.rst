@@ -95,8 +95,9 @@ Run s14 on g1 failed two checks of the sign-off command:
   The flow's own extraction read those pins at +5.1 ps, 5.9 ps better than
   sign-off's; in 1.0 the two differed by 1.9 ps. The last repair of the
   routed database now keeps 10 ps of hold at FF for the grade (commit
-  8c400df). It added 251 hold buffers (19 um2) to the routed layout of g2,
-  which is also g3's, and left setup unchanged at +21.6 ps. Sign-off's slack check on g3 (run t3) then read
+  8c400df). On the routed layout of g2, which is also g3's, it added 265
+  hold buffers against the 14 of g2's last repair, for 19 um2 more cell
+  area, and left setup unchanged at +21.6 ps. Sign-off's slack check on g3 (run t3) then read
   +21.1 ps of setup at SS and +7.5 ps of hold at FF, and passed every item.
 
 Every other check of s14 passed, as did every project check: floorplan
@@ -118,7 +119,7 @@ Hold, sign-off, FF                    +3.2 ps     -0.8 ps     +7.5 ps
 ====================================  ==========  ==========  ==========
 
 Of g3's hold buffers, 2,354 come from the repairs of the clock tree and
-routing stages and 251 from the 10 ps margin of the last repair. The SLVT
+routing stages and 265 from the last repair with its 10 ps margin. The SLVT
 share stays at a third of its limit.
 
 Release 1.0 and the ECO unchanged
