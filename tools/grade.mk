@@ -102,3 +102,17 @@ runs/layout_1200.png: $(GRADE_DIR)/final/final.png
 	convert $< -resize 1000x -colors 256 $@
 
 grade-picture: runs/layout_1200.png
+
+# PATH GROUPS
+
+# Worst setup and hold of the plan's path groups, the write buffer's pins,
+# the clock gates' enables and the macro taps, on the final database with its
+# extraction and on the placed database with ideal clocks.
+.PHONY: grade-groups
+
+grade-groups: grade-inputs
+	for stage in final detail_place; do \
+	  BUILD_DIR=$(GRADE_DIR) STAGE=$$stage CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	    openroad -no_init -no_splash -threads 4 -exit checks/grade_groups.tcl \
+	    > $(GRADE_DIR)/logs/groups_$$stage.log 2>&1 || { tail -20 $(GRADE_DIR)/logs/groups_$$stage.log; exit 1; }; \
+	done
