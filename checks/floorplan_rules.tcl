@@ -346,11 +346,13 @@ run_check floorplan_rules 0 {
   }
   rule scan_enable [expr { $enable_faults eq "" }] [llength $enable_faults] 0 $enable_faults
 
-  # Loads that a net reaches through buffers and inverters: SI pins and scan outputs
+  # Loads that a net reaches through buffers and inverters: SI pins and scan outputs.
+  # Repair can hang a chain's next SI nine inverters deep on a flop's
+  # functional fanout, so the walk goes as deep as such trees do.
   proc scan_links {net} {
     set links {}
     set nets [list $net]
-    for { set depth 0 } { $depth < 8 && $nets ne "" } { incr depth } {
+    for { set depth 0 } { $depth < 64 && $nets ne "" } { incr depth } {
       set next {}
       foreach net $nets {
         foreach bterm [$net getBTerms] {
