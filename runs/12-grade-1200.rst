@@ -24,6 +24,7 @@ v1     7e04180   clean clone: 1.0 and the ECO rebuilt, compared by
 g2     94aa01d   flow to GDS with 1.0's pins, hold margin 5 ps
 g3     8c400df   as g2 with a hold margin of 10 ps in the last repair
 t3     8c400df   sign-off's slack check on g3
+t4     8c400df   sign-off's power and IR checks on g3
 =====  ========  ======================================================
 
 Synthesis
@@ -99,6 +100,14 @@ Run s14 on g1 failed two checks of the sign-off command:
   hold buffers against the 14 of g2's last repair, for 19 um2 more cell
   area, and left setup unchanged at +21.6 ps. Sign-off's slack check on g3 (run t3) then read
   +21.1 ps of setup at SS and +7.5 ps of hold at FF, and passed every item.
+
+Sign-off's power and IR checks on g3 (run t4) passed, with 68.96 mW in
+all and a static drop of 1.74% (12.2 mV) on the worst rail, against 1.74% on
+g1 and 1.54% for 1.0. The flow's own estimate after detailed placement,
+with an activity of 0.2 on every net and the clock gates still driving
+whole branches, read 3.61% on g3 against 2.80% on g1, at 8 pins of 74,584;
+sign-off's figure, from the workload's activity after the tree, is the one
+held to the limit.
 
 Every other check of s14 passed, as did every project check: floorplan
 rules at three stages, gated flops 0.997, SLVT share 0.119, reset X on RTL
