@@ -17,6 +17,24 @@ spittal_osc,setup_slack_ns,0.022012
 spittal_osc,synth_cells,65115
 spittal_osc,timed_endpoints,87579
 spittal_osc,wire_length_um,519066
+spittal_osc_1200,bench_latency_cycles,12
+spittal_osc_1200,bench_line_cycles,1920
+spittal_osc_1200,bench_video_end_ns,16728
+spittal_osc_1200,bench_video_start_ns,3112
+spittal_osc_1200,bench_write_slots_peak,226
+spittal_osc_1200,cell_area_um2,13666.9
+spittal_osc_1200,core_area_um2,33812.1
+spittal_osc_1200,die_area_um2,35452.3
+spittal_osc_1200,excepted_endpoints,9306
+spittal_osc_1200,exceptions,15
+spittal_osc_1200,hold_slack_ns,0.007452
+spittal_osc_1200,max_delays_ns,0.833
+spittal_osc_1200,period_ns,0.83333
+spittal_osc_1200,power_mw,68.9593
+spittal_osc_1200,setup_slack_ns,0.02111
+spittal_osc_1200,synth_cells,65984
+spittal_osc_1200,timed_endpoints,87807
+spittal_osc_1200,wire_length_um,535779
 spittal_osc_eco,bench_latency_cycles,12
 spittal_osc_eco,bench_line_cycles,1920
 spittal_osc_eco,bench_video_end_ns,18556
