@@ -285,6 +285,46 @@ names. For the chip:
   26.15, 13.96 and 1.38 mW in 1.0 (runs s11 and s12). The shares of the
   limits are 53.4% at 60 Hz and 5.4% idle.
 
+1,200 MHz grade
+---------------
+
+The grade ``spittal_osc_1200`` runs the function of release 1.1 at a core
+clock of 1.2 GHz. ``make`` builds its views in
+``build/spittal_osc_1200/handoff`` with the same file names as 1.0's, and
+either grade can take the slice's place in the chip. For the chip:
+
+- The footprint is that of 1.0. The outline, ports, pin shapes and pin order
+  are copied from 1.0's floorplan, the sign-off command's frozen check holds
+  them to 1.0's final layout (run s15), and the LEF abstract equals 1.0's
+  byte for byte. The supply grid and its M9 pins are 1.0's.
+- ``core_clk`` runs at 833.33 ps, and the slice must be timed with the
+  grade's own Liberty views and SDC files. The port budgets of Port timing
+  hold in absolute time, so the chip keeps the same time on its side of each
+  port and the slice has 108 ps less on its own. The reset ports reach their
+  synchronizers within 833 ps. ``fab_clk`` and the shift mode are
+  unchanged.
+- The tree is longer and wider than 1.0's. The Liberty views give the
+  earliest and latest ``core_clk`` arrival at a register as 224.9 to
+  292.5 ps at SS, 177.3 to 234.8 ps at TT and 152.7 to 204.3 ps at FF
+  (1.0: 215.6 to 269.6, 168.5 to 212.2 and 144.2 to 183.8 ps), and the
+  sign-off run puts the mean at 281.7 ps at SS against 269.6 ps for 1.0 (run
+  s15). The chip's tree must deliver the clock ahead by the grade's own
+  mean, 12 ps earlier than for 1.0. The port registers lie within 32.7 ps
+  of that mean at SS, against 25.5 ps for 1.0 and a sign-off bar of 41.7 ps
+  (5% of the period), so the chip has up to 7 ps less skew margin at the
+  ports than with 1.0.
+- Hold inside the slice keeps +7.5 ps at FF in the sign-off run (run s15),
+  against +3.2 ps for 1.0, so the margin for flat timing at the top is a
+  little larger.
+- The power table is that of the grade at its clock: 30.43 mW at 120 Hz
+  with updates, 16.28 mW at 60 Hz and 1.69 mW idle for the standard cells
+  at TT, against 26.15, 13.96 and 1.38 mW in 1.0, with shares of 53.5% and
+  5.6% (run s15). The sign-off IR check counts 69.0 mW with the macro
+  estimates scaled by the clock ratio, and reads a static drop of 1.74%
+  (12.2 mV) on the worst rail against 1.54% for 1.0, with the same grid
+  and package model. A chip that sized its supply for 1.0 must allow for
+  the 13% more power of the grade.
+
 What rests on estimates
 -----------------------
 
