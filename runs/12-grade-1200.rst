@@ -25,6 +25,12 @@ g2     94aa01d   flow to GDS with 1.0's pins, hold margin 5 ps
 g3     8c400df   as g2 with a hold margin of 10 ps in the last repair
 t3     8c400df   sign-off's slack check on g3
 t4     8c400df   sign-off's power and IR checks on g3
+s15    8c400df   release run: ``make signoff`` of all three levels on a
+                 clean clone
+s16    8c400df   the sign-off command's release bars on the grade, on
+                 the build of s15
+s17    3e0b24a   the grade's project checks again on the build of s15,
+                 with the floorplan check of c6ec141
 =====  ========  ======================================================
 
 Synthesis
@@ -151,3 +157,92 @@ Picture
 
 ``runs/layout_1200.png`` is the final stage's picture of g3, cut down by
 ``make grade-picture``.
+
+Release run s15
+---------------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of 8c400df
+in ``/work`` beside the lock, with ``build/`` a link to an empty cache folder,
+from 04:43 to 08:16 (213 minutes, ``wall 12793.30 s``). It rebuilt 1.0 and
+the ECO, whose synthesized netlists, final DEF, GDS, Verilog, SPEF, LEF, SDC
+files and Liberty views at three corners equal those of s12 by SHA-256 (22
+of 22 files), and then the grade, whose final DEF and GDS equal g3's. The
+verdicts::
+
+    SIGNOFF PASS spittal_osc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The grade's figures, with 1.0's of the same run:
+
+====================================  ==========  ==========
+Figure                                1.0         Grade
+====================================  ==========  ==========
+Setup slack, SS                       +22.0 ps    +21.1 ps
+Hold slack, FF                        +3.2 ps     +7.5 ps
+Mean core clock arrival, SS           269.6 ps    281.7 ps
+Port registers from the mean, SS      25.5 ps     32.7 ps
+Static IR drop, worst rail            1.54%       1.74%
+Power in the IR check                 60.9 mW     69.0 mW
+Cell area                             13,417 um2  13,667 um2
+====================================  ==========  ==========
+
+The project checks on the grade, from the same run::
+
+    CHECK floorplan_rules PASS 0 0           (global placement)
+    CHECK gated_flops PASS 0.997 >=0.90
+    CHECK floorplan_rules FAIL 1 0           (detailed placement)
+    CHECK reset_x PASS 0 0
+    CHECK vt_share PASS 0.102 <=0.32
+    CHECK floorplan_rules PASS 0 0           (final)
+    CHECK reset_paths PASS outside=0 outside=0
+    CHECK scan_shift PASS 0 0
+    CHECK reset_x PASS 0 0
+    CHECK clock_tree_slow PASS insertion=318.2,skew=69.4,port=31.5 insertion<=350.0,skew<=80.0
+    CHECK clock_tree_fast PASS port=26.5 report
+    CHECK power_ratios PASS idle=5.6%,rate60=53.5% idle<=15%,rate60<=58%
+
+The failing line was the check's own fault::
+
+    scan_chains          miss 2              0
+        chain 0 forks or stops after u_pix_in.s0_data\[47\]$_DFF_P_ (0 loads)
+        2267 flops are on no chain, u_dec.g_core\[0\].u_core.g_window\[0\].value0\[101\]$_DFF_P_ first
+
+The check follows a flop's output through buffers and inverters to the next
+scan input, and stopped after eight levels. On the grade's placed layout the
+repair of the flop's long functional net had put eight inverters between
+its QN and the next SI, which sat on the ninth net. The chain was whole,
+with even inversion, the clock tree stage followed it to the end when it
+ordered the chains again, and the check on the final layout and the scan
+shift through all eight chains passed. The check now follows 64 levels
+(c6ec141), and the bad floorplan case still breaks all eleven rules. Run s17
+ran ``make grade-checks`` with it on the build of s15: every check passed::
+
+    CHECK floorplan_rules PASS 0 0           (global placement)
+    CHECK floorplan_rules PASS 0 0           (detailed placement)
+    CHECK floorplan_rules PASS 0 0           (final)
+    CHECK gated_flops PASS 0.997 >=0.90
+    CHECK vt_share PASS 0.102 <=0.32
+    CHECK reset_x PASS 0 0
+    CHECK reset_x PASS 0 0
+    CHECK reset_paths PASS outside=0 outside=0
+    CHECK clock_tree_slow PASS insertion=318.2,skew=69.4,port=31.5 insertion<=350.0,skew<=80.0
+    CHECK clock_tree_fast PASS port=26.5 report
+    CHECK scan_shift PASS 0 0
+
+The power ratios passed in s15 and were not run again.
+
+The power table of the grade at TT (mW, standard cells)::
+
+    Load                                Total  Internal  Switching  Leakage  Clock tree   Share   Limit
+    8K 120 Hz, update frame            30.430    18.074     12.182    0.174       7.184  100.0%       -
+    8K 60 Hz, updates                  16.277     9.608      6.488    0.181       4.368   53.5%     58%
+    Idle, clock running, no pixels      1.693     0.763      0.704    0.226       1.463    5.6%     15%
+
+Release bars s16
+----------------
+
+``make grade-signoff-release`` ran on the build of s15, with the checkout
+holding the ``runs/signoff.csv`` that s15 recorded: it started at 08:17
+and had not ended when this record was written.
+

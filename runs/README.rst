@@ -36,6 +36,9 @@ s14    7e04180   sign-off, grade   +21.9     0      -0.8 (FF)    0         0    
 g2     94aa01d   grade, final      +21.6     0      +5.1 (FF)    0         0      13,648    73,853  ``12-grade-1200.rst``
 g3     8c400df   grade, final      +21.6     0      +10.0 (FF)   0         0      13,667    74,104  ``12-grade-1200.rst``
 t3     8c400df   sign-off, slack   +21.1     0      +7.5 (FF)    -         -      13,667    74,104  ``12-grade-1200.rst``
+s15    8c400df   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``12-grade-1200.rst``
+s15    8c400df   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``12-grade-1200.rst``
+s15    8c400df   sign-off, grade   +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``12-grade-1200.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -69,7 +72,11 @@ The other records cover checks rather than layouts:
 ``08-second-reading.rst``.
 
 Runs g1 to g3 are the 1,200 MHz grade, timed by the flow's own extraction
-at 833.33 ps, and s14 and t3 the sign-off command on g1 and g3. s14 failed
-on the grade's own pins and on 0.8 ps of hold at the write buffer, which g2
-and g3 mended (``12-grade-1200.rst``). ``runs/layout_1200.png`` is the
-grade's picture.
+at 833.33 ps, and s14, t3 and t4 the sign-off command on g1 and g3. s14
+failed on the grade's own pins and on 0.8 ps of hold at the write buffer,
+which g2 and g3 mended (``12-grade-1200.rst``). s15 is ``make signoff`` on a
+fresh clone of 8c400df: it rebuilt 1.0 and the ECO byte for byte as in s12
+and the grade as g3, and gave SIGNOFF PASS for all three levels. It is the
+release run of 1.2. s16 is the release bars of the grade on the build of
+s15, and s17 the grade's project checks again on that build, after a fix of
+the floorplan check, which all passed. ``runs/layout_1200.png`` is the grade's picture.
