@@ -243,6 +243,9 @@ Release bars s16
 ----------------
 
 ``make grade-signoff-release`` ran on the build of s15, with the checkout
-holding the ``runs/signoff.csv`` that s15 recorded: it started at 08:17
-and had not ended when this record was written.
+holding the ``runs/signoff.csv`` that s15 recorded, from 08:17 to 09:10::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spittal_osc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 

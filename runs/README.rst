@@ -39,6 +39,7 @@ t3     8c400df   sign-off, slack   +21.1     0      +7.5 (FF)    -         -    
 s15    8c400df   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``12-grade-1200.rst``
 s15    8c400df   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``12-grade-1200.rst``
 s15    8c400df   sign-off, grade   +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``12-grade-1200.rst``
+s16    8c400df   release bars      +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``12-grade-1200.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
