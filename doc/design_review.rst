@@ -373,10 +373,12 @@ those of the sign-off command from its slack check on g3, run t3.
        The 0.09 mW of SRAM pin switching that completes 60.93 mW is
        listed, the grade's total is 68.93 mW, and the full-load case
        (74.11 mW, 1.87% and 1.41%) is given beside it.
-     - Arithmetic. The sign-off IR check has not yet run on g3. On g1 it
-       read 1.74% (12.2 mV) on VDD and 1.31% (9.1 mV) on VSS at 68.4 mW,
-       against 2% (run s14). The figure of g3 comes from the release run
-       and is recorded in ``runs/12-grade-1200.rst``.
+     - Arithmetic, and sign-off's power and IR checks on g3 (run t4),
+       which passed with 68.96 mW in all and a static drop of 1.74%
+       (12.2 mV) on the worst rail, against 2%. The release run s15 signed
+       off the grade with the same drop, at 69.0 mW. On g1 the IR check
+       read 1.74% (12.2 mV) on VDD and 1.31% (9.1 mV) on VSS at 68.4 mW
+       (run s14). The figures are recorded in ``runs/12-grade-1200.rst``.
    * - R23
      - The start at 53.5% is not set against the 53% target, the scan area
        of the 1.1 flops has no basis, and the area is not taken from the
@@ -385,9 +387,16 @@ those of the sign-off command from its slack check on g3, run t3.
      - The area is the grade's high-effort netlist after the scan swap
        (12,806.9 um2, 1,555.1 um2 of it for 21,332 flops) with the macros,
        and the floorplan check's tolerance of 1.5 points is stated.
-     - Not yet covered. The floorplan check has not run on g3, and the
-       project checks of the release run cover it at global placement,
-       detailed placement and the final database.
+     - The floorplan check on g3 in the release run s15 read the start at
+       53.5% against 53% within 1.5 points, at global placement, detailed
+       placement and the final database. It passed at the first and last
+       stage. At detailed placement it failed on its own scan chain walk,
+       which stopped after eight levels of buffers and inverters and called
+       2,267 flops unchained. Commit c6ec141 raised that limit to 64 levels.
+       Run s17 ran the grade's project checks again on the build of s15
+       with that fix, and every one passed, the floorplan check at all
+       three stages included. The power ratios passed in s15 and were not
+       run again. No ``make signoff`` has run on c6ec141.
    * - R24
      - The write budget of 758.3 ps leaves out the 14 ps of clock OCV
        (744.3 ps), and hold until 58 ps after the macro clock leaves out

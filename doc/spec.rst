@@ -934,8 +934,9 @@ window instead, 29.37 mW of dynamic cell power, the total is 74.11 mW and the
 drops about 1.87% and 1.41%, which leaves 0.13% on VDD. Both are estimates,
 since the typical-only macro figures make 64% of the power. On g1 the
 sign-off IR check read 1.74% (12.2 mV) on VDD and 1.31% (9.1 mV) on VSS at
-68.4 mW (run s14). The check has not yet run on g3. The release run s15 gives
-its figure, which is recorded in ``runs/12-grade-1200.rst``. Should a run of
+68.4 mW (run s14). On g3 it read 1.74% (12.2 mV) at 68.96 mW (run t4), and
+the release run s15 signed the grade off with the same drop at 69.0 mW, as
+recorded in ``runs/12-grade-1200.rst``. Should a run of
 the grade read above 2%, the worst point will again be
 at the node rows in the northeast corner, and the first change is to halve the
 pitch of the M8 and M9 straps there, which takes no signal track.
@@ -948,9 +949,11 @@ macros. The area is that of the grade's high-effort netlist, 11,251.8 um2 of
 cells (1.0: 11,081.0 um2) and 12,806.9 um2 after the scan swap of its 21,332
 flops (1,555.1 um2, 1.0: 1,551.0 um2). With the 5,296.9 um2 of the macros
 they start at 53.5% of the core (1.0: 53.0%). The floorplan check holds the
-start to 53% within 1.5 points either way. It has not yet run on g3, and
-the project checks of the release run s15 cover it at global placement,
-detailed placement and the final database. Each macro already sits where its
+start to 53% within 1.5 points either way. In the release run s15 it read
+53.5% at global placement, detailed placement and the final database. At
+detailed placement it failed on its own scan chain walk, whose limit commit
+c6ec141 raised, and run s17 passed it at all three stages on the same
+build. Each macro already sits where its
 data enters or leaves:
 
 - The codec buffers and the node rows stand under the pins of their streams

@@ -1,0 +1,278 @@
+Release notes
+=============
+
+Spittal-OSC is released in three levels, and one ``make`` builds all of them
+from the same tree. Release 1.0 is the slice ``spittal_osc`` at 1.0625 GHz.
+Release 1.1 adds the ``STRESS_SAT`` register as an ECO on 1.0's released
+layout. Release 1.2 is the 1,200 MHz grade ``spittal_osc_1200``, the function
+of 1.1 built afresh in 1.0's footprint. Each level has a release run, a
+``make signoff`` on a fresh clone, and every run named here is listed in
+``runs/README.rst``.
+
+Release 1.2: the 1,200 MHz grade
+--------------------------------
+
+Release 1.2 is the grade ``spittal_osc_1200``, the function of release 1.1
+built afresh from synthesis to GDS at 833.33 ps. It keeps 1.0's outline,
+ports, pins and pin order, so either grade fits the chip's floorplan
+unchanged. Its design files are those of commit 8c400df, on which
+``make signoff`` ran from a fresh clone as run s15 and rebuilt and signed off
+all three levels. The later commits add the review's answers, run records and
+documents.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL, model and testbench are those of release 1.1, made by the same
+  patch. Only the implementation is new.
+- The grade's sign-off configuration ``signoff/spittal_osc_1200.toml``
+  includes its locked limits (833.33 ps, 25 ps of setup uncertainty, the
+  crossings bounded by 833 ps, the macro power scaled by the clock ratio) and
+  holds 1.0's ports, pins, pin order and outline by its ``[frozen]`` table.
+  Its ``[vars]`` give the period once, for the constraints of both modes, the
+  flow and the design description that make writes.
+- The flow's scripts serve all levels through variables. The grade differs
+  from 1.0 in four settings, which ``tools/README.rst`` lists:
+
+  - the period
+  - synthesis at high effort
+  - signal pins copied from 1.0's floorplan
+  - 10 ps of hold kept in the last repair of the routed database
+
+- The plan of the grade is a section of ``doc/spec.rst``, and its review is
+  R17 to R25 of ``doc/design_review.rst``. The review came back after the
+  first layout run g1 had reached its final database.
+- ``make`` and ``make signoff`` still build 1.0 and the 1.1 ECO byte for byte
+  as in s12 (runs v1 and s15, ``runs/12-grade-1200.rst``).
+- The hand-off views are in ``build/spittal_osc_1200/handoff``, with the same
+  names as 1.0's. ``doc/integration.rst`` (1,200 MHz grade) says what differs
+  for the chip.
+
+Sign-off
+~~~~~~~~
+
+Run s15 was ``make -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+8c400df, with ``build/`` a link to an empty cache folder and the lock beside
+the checkout. It rebuilt 1.0 and the 1.1 ECO byte for byte as in s12 (22
+netlists, layouts and views compared by SHA-256) and then the grade, in 213
+minutes. The sign-off command gave SIGNOFF PASS for each configuration:
+
+=================================  ======  ===============================
+Configuration                      Passed  Frozen and lock checks
+=================================  ======  ===============================
+``signoff/spittal_osc.toml``       28      -
+``signoff/spittal_osc_eco.toml``   29      -
+``signoff/spittal_osc_1200.toml``  29      frozen 4 of 4, lock 3 of 3
+=================================  ======  ===============================
+
+Every project check passed on 1.0 and the ECO. On the grade every one passed
+but the floorplan check of the placed layout, which stopped following chain 0
+after eight inverters of a repair tree and called 2,267 flops unchained. The
+chain is whole. The same check passed on the final layout, and the scan shift
+passed on all eight chains. The check now follows 64 levels (commit c6ec141).
+Run s17 ran the grade's project checks again on the build of s15 with that
+fix, and every check passed, the floorplan rules at all three stages
+included. The power ratios passed in s15 and were not run again. No
+``make signoff`` has run on the commit of that fix.
+
+Run s16 ran the sign-off command's release bars on the grade on the build of
+s15. It gave SIGNOFF PASS with every release bar (30 passed) and the record
+check 20 of 20.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The review of the grade's plan (R17 to R25) came back after the first
+  layout run g1 had reached its final database, not before it.
+- The one ``make signoff`` on one commit, s15, passed every project check of
+  the grade but the floorplan check of its placed layout. That check failed on
+  its own depth bound and passed on the same build after the fix (s17), and
+  no ``make signoff`` has run on the commit of the fix.
+- The grade's port registers lie up to 32.7 ps from the mean clock arrival at
+  SS. That is over the 30 ps that 1.0's plan aimed at and within the sign-off
+  bar of 41.7 ps.
+- The grade starts at 53.5% utilization against 53%.
+- Hold at the write buffer's pins rests on a 10 ps margin in the flow,
+  because sign-off's extraction reads those pins up to 6 ps worse
+  (``runs/12-grade-1200.rst``).
+
+Release 1.1: the STRESS_SAT ECO
+-------------------------------
+
+Release 1.1 is commit bea3616, on which ``make signoff`` ran from a fresh
+clone as run s12. Its design files are those of commit c5ac9a1. The commits
+between add the DRC seed runs, the listing of their windows, a longer time-out
+for the ECO's sign-off, run records, documents and a comment of the ECO's
+configuration. The later commits add run records, documents, a make target
+for the ECO's release bars and the list of its DRC seeds.
+
+What changed
+~~~~~~~~~~~~
+
+- The new register ``STRESS_SAT`` (0x0028, read-only, reset 0) counts in
+  bits [23:0] the subpixel updates of the last completed update frame whose
+  stress plus increment exceeded 0xFFFF, and saturates at 0xFF_FFFF
+  (``doc/interface.rst``). No port, pixel timing, latency, throughput or
+  other register changed.
+- The change is ``eco/stress_sat.patch`` (RTL, model, testbench), which make
+  applies to a copy, and the ECO stage ``flow/functional_eco.tcl`` on 1.0's
+  final database. The stage brought in 720 cells of the patched netlist and
+  removed 334. It moved no released cell and closed timing with 339 repair
+  cells and 101 released cells changed to SLVT in place.
+- The 56 new flops are scan flops behind two new clock gates and their
+  copies. They lengthen chain 4 from 2,986 to 3,042 flops.
+- The ECO's own sign-off configuration holds 1.0's ports, pins, pin order,
+  outline, placement and clock tree by its ``[frozen]`` table, with the
+  removed cells and the new flops and gates listed as exceptions.
+- The hand-off views are in ``build/spittal_osc_eco/handoff``, beside those
+  of 1.0. ``doc/integration.rst`` (Release 1.1) says what changed for the
+  chip.
+- Release 1.1 leaves every file of 1.0 that make reads unchanged, so ``make``
+  and ``make signoff`` still build 1.0 in ``build/spittal_osc`` first, with
+  the same netlists, databases and views.
+
+Sign-off
+~~~~~~~~
+
+Run s12 was ``make -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+bea3616, with ``build/`` a link to an empty cache folder. It rebuilt 1.0,
+whose netlist, layout and views came out byte for byte as from 65c1c8a, and
+then the ECO. It gave SIGNOFF PASS for ``signoff/spittal_osc.toml`` and for
+``signoff/spittal_osc_eco.toml``, with every project check passing on both
+databases, in 120 minutes (1.0's flow 7, the ECO's 5, then 54 minutes for
+each level's sign-off). The ECO's figures equal those of s11, the ECO's half
+of ``make signoff`` on a fresh clone of b51cc9c, and the ``runs/signoff.csv``
+that s12 wrote equals the committed one. Run s13 ran the sign-off command's
+release bars on the ECO on the build of s12 and gave SIGNOFF PASS with every
+release bar, the record check 20 of 20.
+
+The notes of s7 (Release 1.0, Sign-off) hold for both levels of s12, with two
+differences on the ECO. The DRC deck drew other windows
+(``runs/11-eco-1.1.rst``), and 1,154 of 64,882 compare points of the RTL check
+rest on random cycles.
+
+Closed with 1.1:
+
+- the register with its model, testbench parts and unit test
+- the ECO stage and its sign-off
+- one ``make signoff`` of both levels on one commit (s12)
+- a review of the change (R12 to R16 in ``doc/design_review.rst``)
+- the repeat of s7 (run s9)
+- releases named by commit
+- step names in place of tool names in the top Makefile
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The sign-off DRC, with its default seed and seeds 2 to 20, drew 95 of the
+  98 windows of the final ECO layout that hold new cells or rerouted wires,
+  and 32 of the 33 with new cells. All were clean. Three were drawn by none of
+  them: column 5 row 3 and column 13 row 0 (rerouted wires only) and column 8
+  row 3 (new cells and wires) (``runs/11-eco-1.1.rst``).
+- An abandon after an update frame's last entry, which leaves that frame's
+  count in ``STRESS_SAT``, is driven by no testbench run (R12), and neither is
+  a read aimed at the late load edge of an underflowed last pixel (R14).
+- The count's saturation at 0xFF_FFFF is shown by the module's unit test
+  alone, since no frame of a short run reaches it.
+- Mutant 14 of the ECO's draw survives the bench. It sets one bit of the
+  running count's clock-gate enable. A sequential equivalence proof by
+  k-induction (``make eco-mutant-proof``, ``runs/11-eco-1.1.rst``) shows that
+  it changes no output of the count's module, with the clock gate's latch
+  modelled and setup and hold taken as met.
+- The open items of 1.0 hold for 1.1 as well.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit abbe722 for its design files and commit 65c1c8a for its
+records. The RTL was frozen at commit eb62e3c and changed after it for three
+findings of a second reading of the plan (``doc/design_review.rst``, R8 to
+R10). The outline did not change.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` ran on a fresh clone of abbe722 as run s7 and gave SIGNOFF
+PASS with every project check passing. The sign-off command's release bars
+ran on the same build as run s8 and gave SIGNOFF PASS with every release bar,
+the record check included. Run s9 repeated s7 on a clean checkout of 65c1c8a
+with an empty build folder. It gave SIGNOFF PASS in 60.7 minutes, every
+project check passing with the same figures and the record check 20 of 20.
+The lock check was not applicable, since no lock sat beside that checkout.
+``runs/10-release.rst`` holds the command, its wall time, the verdict lines,
+every project check's line, the power table and the release bars' verdict.
+
+The sign-off command's notes of s7 say what it left out or estimated:
+
+- The DRC deck ran on 74 of the die's 368 windows, and the SRAMs are black
+  boxes taken as their LEF pins. 53,096 markers in 12 rules that stock
+  blocks also break were not judged.
+- The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The RTL-to-netlist check is not a full proof. 1,152 of 64,714 compare
+  points rest on 20,000 random cycles, it compared only with ``scan_en`` and
+  ``test_mode`` at 0, and the scan outputs were not compared.
+- The SRAM timing views are typical only, so paths through the macros, the
+  macro power and the IR drop are estimates. The drop was computed with
+  ideal supplies at the 117 feed points per rail of the package model.
+- Activity for power comes from runs without cell delays, so glitch power
+  is left out.
+- The crossing check judges structure only. Gray coding, pulse widths and
+  the stability of data are left to the testbench.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make`` (and ``make signoff``) fills ``build/spittal_osc/handoff`` from the
+committed files, and ``build/spittal_osc_eco/handoff`` and
+``build/spittal_osc_1200/handoff`` with the same files of release 1.1 and of
+the 1,200 MHz grade:
+
+==============================  ================================================
+File                            Contents
+==============================  ================================================
+``spittal_osc.gds``             layout, SRAMs as empty cells
+``spittal_osc.lef``             abstract: outline, pins, M9 supply pins,
+                                obstructions on M1 to M9
+``spittal_osc.v``               routed netlist, without taps and fillers
+``spittal_osc.slow.spef``       parasitics for SS
+``spittal_osc.fast.spef``       parasitics for FF (the kit has one set of
+                                extraction rules, so both are one extraction)
+``spittal_osc.slow.lib``        timing model, SS 0.63 V 100 C, func mode
+``spittal_osc.typ.lib``         timing model, TT 0.7 V 25 C, func mode
+``spittal_osc.fast.lib``        timing model, FF 0.77 V 0 C, func mode
+``spittal_osc.func.sdc``        constraints of the func mode
+``spittal_osc.shift.sdc``       constraints of the scan shift mode
+``spittal_osc.power.txt``       standard-cell power at TT at the three loads,
+                                with the macro power as an estimate
+==============================  ================================================
+
+Each timing model is written in a session of its own corner, from the
+constraints without the port drivers. ``doc/integration.rst`` says how the
+chip takes these views.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The twelve testbench runs take 26 to 39 s in ``make bench``, depending on
+  the machine's load, and 47 to 52 s by the sign-off command's own sum. That
+  is over its aim of 40 s, which it notes. Most of it is the 465-line frame of
+  ``tall`` that catches mutant 102 (the zone-row counter's restart after line
+  239), about 23 s alone. No legal stimulus is shorter, because the effect
+  first shows after line 463. On the final netlist each gate-level start of
+  ``tall`` takes about 26 minutes (``runs/09-open-bench-items.rst``).
+- The write credit of 448 holds at the worst occupancy of 226 slots in
+  ``write_stall``, at the phase its image gives. At the phase that follows a
+  shortened raw interval only a cycle model shows it, with no slot to spare
+  (``runs/09-open-bench-items.rst``).
+- The bench never drives a reset port within a clock edge's setup window,
+  so R10 rests on the reset path check, not on simulation.
+- Scan capture (``test_mode`` high, ``scan_en`` low) and the change of
+  ``scan_en`` are not timed modes, so nothing is claimed for capture at
+  speed.
+- The SRAM views are typical only, so paths through the macros, their power
+  and the IR drop are estimates. The IR drop also holds only for the package
+  model of ``doc/spec.rst``.
+- The block has 72,218 cells as placed against the planned 50,000
+  (``doc/spec.rst``, Size), 72,945 in release 1.1 and 74,104 in the
+  1,200 MHz grade.
