@@ -26,7 +26,7 @@ POWER_DIR ?= $(BUILD_DIR)/power
 POWER_REPORTS ?= $(POWER_DIR)/workload.rpt $(POWER_DIR)/rate60.rpt $(POWER_DIR)/idle.rpt
 
 RESET_X_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv \
-                  tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv
+                  tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv $(LEVEL_MACRO_MODELS)
 RESET_X_CELLS := $(CHECK_DIR)/cells/asap7_R.v $(CHECK_DIR)/cells/asap7_L.v $(CHECK_DIR)/cells/asap7_SL.v
 RESET_X_RTL ?= $(sort $(wildcard rtl/*.sv))
 

@@ -11,7 +11,7 @@ EQCHECK_ROOT = $(shell readlink -f $(BUILD_DIR))/eqcheck
 EQCHECK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQCHECK_BOX_LIBS := $(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(EQCHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(EQCHECK_LIB_DIR)/$(macro).lib)
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64 $(LEVEL_MACROS),$(EQCHECK_LIB_DIR)/$(macro).lib)
 EQCHECK_LIBS := $(foreach flavour,LVT RVT SLVT, \
     $(EQCHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
     $(foreach group,AO OA SIMPLE,$(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \

@@ -6,6 +6,12 @@ BUILD_DIR ?= build/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export PLATFORM_DIR BUILD_DIR
 
+# Memories of a level beyond release 1.0's nine, by master, and their models
+# for simulation.
+LEVEL_MACROS ?=
+LEVEL_MACRO_MODELS ?=
+export LEVEL_MACROS
+
 # A level other than release 1.0 passes its core period and flow settings in
 # the environment and lists them in LEVEL_SETTINGS, a file that every stage's
 # hash takes in.
@@ -145,7 +151,7 @@ flow: final
 GDS_TOOL := klayout -zz -r
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64 $(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # The kit ships no layout of the SRAMs, which stay black boxes in the GDS.

@@ -18,7 +18,7 @@ export PLATFORM_DIR BUILD_DIR
 # SIMULATION BUILD
 
 POWER_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv \
-                tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv
+                tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv $(LEVEL_MACRO_MODELS)
 POWER_CELLS := $(POWER_SIM_DIR)/cells/asap7_R.v $(POWER_SIM_DIR)/cells/asap7_L.v $(POWER_SIM_DIR)/cells/asap7_SL.v
 POWER_BENCH := model/osc_ref_arith_pkg.sv model/osc_ref_codec_pkg.sv model/osc_ref_model_pkg.sv \
                tb/osc_tb_patterns_pkg.sv tb/spittal_osc_tb.sv

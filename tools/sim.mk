@@ -7,7 +7,7 @@ PERIOD_NS ?= 0.94118
 BENCH_MODEL := model/osc_ref_arith_pkg.sv model/osc_ref_codec_pkg.sv model/osc_ref_model_pkg.sv
 BENCH_FILES := $(BENCH_MODEL) tb/osc_tb_patterns_pkg.sv tb/spittal_osc_tb.sv
 BENCH_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv \
-                tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv
+                tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/AND2x2_ASAP7_75t_L.sv $(LEVEL_MACRO_MODELS)
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 
 VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

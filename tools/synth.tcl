@@ -18,7 +18,9 @@ foreach flavour {LVT RVT SLVT} {
   lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
   if { $flavour eq "LVT" } { lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib }
 }
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
+set macros {fakeram_256x128 fakeram7_256x32 fakeram7_128x64}
+if { [info exists ::env(LEVEL_MACROS)] } { lappend macros {*}$::env(LEVEL_MACROS) }
+foreach macro $macros {
   lappend libs $lib_dir/$macro.lib
 }
 read_liberty {*}$libs
