@@ -1,6 +1,6 @@
-.PHONY: all ci ci-function ci-layout ci-checks ci-eco ci-eco-grade signoff
+.PHONY: all ci ci-function ci-layout ci-checks ci-eco ci-eco-grade ci-compact signoff
 
-all: handoff eco-handoff grade-handoff
+all: handoff eco-handoff grade-handoff compact-handoff
 
 include tools/flow.mk
 include tools/sim.mk
@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include tools/power.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/compact.mk
 
 # CONTINUOUS INTEGRATION
 
@@ -19,10 +20,12 @@ include tools/grade.mk
 # with the layout part and run beside it. The grade waits for the ECO's part,
 # which makes the patched sources that both read.
 # The layout part keeps its order, because its checks read the stages' files.
-# Release 1.0's floorplan comes first, since the grade copies its pins.
+# Release 1.0's floorplan and the patched sources come first, since the
+# grade copies the pins and the derivative scales them, and both read the
+# patched tree.
 ci:
-	$(MAKE) floorplan
-	$(MAKE) -j3 ci-function ci-layout ci-eco-grade
+	$(MAKE) floorplan compact-src
+	$(MAKE) -j4 ci-function ci-layout ci-eco-grade ci-compact
 
 ci-eco-grade:
 	$(MAKE) ci-eco
@@ -46,7 +49,7 @@ ci-eco:
 
 # Release 1.0 from the committed files to GDS, then its ECO for release 1.1,
 # then the sign-off command and the project's own checks on each, and last
-# the 1,200 MHz grade in the same way. The checks
+# the 1,200 MHz grade and the compact derivative in the same way. The checks
 # read the flow's files without naming them as prerequisites, so the views are
 # built first and the rest may then run side by side under -j. The levels take
 # turns, because two sign-off runs at once do not fit in the machine's
@@ -61,4 +64,5 @@ signoff:
 	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef || status=1; \
 	$(MAKE) -k eco-signoff-run eco-checks eco-power eco-handoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) grade-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) compact-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status

@@ -101,6 +101,9 @@ run_check floorplan_rules 0 {
     {^u_planes[./]u_row}     3 R0     west
     {^u_aging[./]u_table}    4 R0|MY  outward
   }
+  if { [info exists env(LEVEL_MACROS)] && "fakeram_32x46" in $env(LEVEL_MACROS) } {
+    lappend plan {^u_enc[./]u_delay[./]} 3 MY east {^u_dec[./]u_fifo[./]} 3 R0 west
+  }
   set macros {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } { lappend macros $inst }

@@ -965,3 +965,249 @@ data enters or leaves:
 - Rows are used in turn, and the node row with the least slack (row 2, the
   southern one, +60.5 ps against +104.5 ps for row 0 in s7) sets the read
   path. Another stacking would move that row but not remove it.
+
+Compact derivative
+------------------
+
+The compact derivative (level ``spittal_osc_compact``) is the function of
+release 1.1, ``STRESS_SAT`` included, at the slice's own 1.0625 GHz, on a
+smaller outline. About a fifth of the cells of 1.1 are two addressed flop
+arrays of the codec with wide read multiplexers: the encoder's segment delay
+(64 entries of 64 bits, read through a 64:1 multiplexer) and the decoder's
+stress FIFO (32 entries of 64 bits, read through a 32:1 multiplexer). The
+derivative keeps both in small single-port SRAM macros of the platform,
+``fakeram_32x46`` (32 words of 46 bits, 6.08 x 11.2 um), behind the wrapper
+``osc_sram_32x46``. The ports, and the edge and order of every pin, are those
+of release 1.0, and the core clock still enters at the southwest corner. The
+pin positions and the outline are the derivative's own. Its sources are
+release 1.1's with one more patch, ``compact/derivative.patch``.
+
+Both new buffers are exact replacements at their ports: every register that
+reads them sees in every cycle what it saw in 1.1. The latency therefore
+stays at 12 cycles, a line takes 1,920 cycles, and every budget of the codec
+(the FIFO's 32 pixels ahead, the stall budget of a line, the request slack,
+the write stall tolerance and the credit of 448) holds as derived above,
+since none of them changes its cycle counts. The unit tests compare each
+buffer with the flop array of 1.1 cycle by cycle in random traffic.
+
+Arrays that move
+~~~~~~~~~~~~~~~~
+
+Only arrays that are written and read at most once a pixel, at one address
+each, can live in a single-port macro with one access a cycle:
+
+======================  ================  =============  ============================
+Array                   Size              Access         Derivative
+======================  ================  =============  ============================
+segment delay           64 x 64 bits      1 write, 1     three macros, 32 words
+                                          read a pixel   of two pixels
+stress FIFO             32 x 64 bits      1 write, 1     three macros, 16 of 32
+                                          read a pixel   words of two pixels
+decoder prefetch        8 x 128 bits      up to 4 reads  flops
+                                          a cycle
+emitter partial and     16 x 128 bits     each context   flops
+pending words                             every second
+                                          cycle
+write port queue        2 x 128 bits      port register  flops
+======================  ================  =============  ============================
+
+The prefetch serves the words of four cores in one cycle, and each of the
+eight emitter contexts shifts its partial word and hands on its pending word
+every second cycle, so neither fits one access a cycle. The write port queue is the port's own register.
+
+A macro word holds two pixels, 128 bits, in three macros side by side (138
+bits, the top 10 written as zero). With two pixels a word, one write and one
+read serve two pixels, so a single port carries both streams at one pixel a
+cycle. Each buffer gates its macros' clock with a clock gate of its own,
+enabled only in a cycle with an access, because every clock edge costs a
+macro 1.345 pJ.
+
+Segment delay
+~~~~~~~~~~~~~
+
+Word ``j`` holds pixels ``2j`` (bits 63:0) and ``2j + 1`` (bits 127:64) of a
+segment. The length pass writes a pixel's four residuals at stage 2:
+
+- An even pixel waits in a staging register. With its odd partner at stage
+  2 the pair is written to word ``x[5:1]``.
+- A read takes the port first. A write that meets a read waits one cycle in
+  a pending register. The cycle after an even read never reads, so the
+  pending write always goes then, and the next even pixel may load the
+  staging register at the same edge.
+
+The emitters read a pixel per cycle from the start of a segment, once its raw
+decision is known, and never stall inside a segment. A synchronous read needs
+a read-ahead: a 128-bit ahead register holds the word of the pair that the
+emitters read next, and ``sk_residual`` loads its half on ``read_go`` exactly
+as in 1.1. The read of the following word is issued in the cycle of the even
+``read_go``, so its data reaches the ahead register at the edge where the odd
+pixel leaves it. At the end of a segment, and of a line, the next word may
+not have been written yet, because ``pix_in_valid`` can have gaps. That
+read-ahead waits until the word has been written, which is at least 62
+pixels before the segment's raw decision, so the emitters never wait for it.
+
+Hazards:
+
+- A read and a write on one word: a pair is written only after its odd pixel
+  has passed stage 2, and read only after the raw decision of its segment,
+  which follows the segment's last write.
+- Segment ``k + 1`` over segment ``k``: in 1.1 pixel ``x`` is read no later
+  than pixel ``x + 64`` is written. The derivative reads word ``j`` with its
+  even pixel, one cycle before the odd one, and writes it with its odd pixel
+  or one cycle later, so the read still comes first. Where both fall in one
+  cycle the read takes the port and the write waits.
+- A gap in ``pix_in_valid`` stops the writes and the staging register holds.
+  The end of a line or frame needs nothing, since every line has an even
+  number of pixels.
+- A frame abandoned on a header error or an overflow clears the encoder one
+  cycle after the abort. The staging, pending and ahead state is dropped with
+  it, and the next frame starts at word 0 of its first line.
+- A reset of the core domain clears the same state. The fabric domain does
+  not reach the encoder.
+- No word is read before it has been written since reset, because the
+  read-ahead waits for the write of each word, so no unknown value reaches a
+  control path.
+
+Stress FIFO
+~~~~~~~~~~~
+
+The FIFO keeps its ports, counters and reservation: at most 32 pixels are
+issued and not yet popped, and the head register ``fifo_data`` shows the
+oldest pixel with ``fifo_valid``. Pixel number ``s`` (the write count) lies in
+word ``s[4:1]``. Every pixel is written to the macros in pairs, through a
+staging register for the even pixel and a pending register for a pair whose
+write meets a read. Behind the head register a queue of a few flops holds the
+next pixels in order. The queue is refilled one cycle ahead of need by pair
+reads from the macros, and, for a pixel that is not yet in the macros (in the
+staging or pending register, or being pushed), by a path from that register.
+While the FIFO holds no more pixels than its flops, nothing is read from the
+macros, and a pixel pushed into an empty FIFO is at the head in the next
+cycle, as in 1.1.
+
+The macros are clocked from the core clock through their own gate, not from
+the decoder's unit clock, because pops arrive while the unit clock may be
+stopped, and the unit's activity flag stays high while a pending write or a
+read-ahead needs the clock.
+
+Cases:
+
+- A decoder stall between an even and an odd pixel leaves the even pixel in
+  the staging register, from which the queue takes it when the FIFO drains to
+  it.
+- An underflow needs nothing: the consumer pops only a valid head, as in 1.1.
+- ``DEC_RESTART``, a header error with its stop, and the end of a line or
+  frame behave as in 1.1. The restart clears the counters, the staging and
+  pending registers and the queue in the cycle after it, as it clears the 1.1
+  counters.
+- A reset of the core domain clears the same state. An access in the first
+  cycle after a reset or a restart sees an empty FIFO.
+- A word is read only when the queue needs a pixel that was written to it
+  since the last reset or restart, so no unknown macro output reaches
+  ``fifo_valid`` or any control register.
+
+Paths at the macros
+~~~~~~~~~~~~~~~~~~~
+
+The view of ``fakeram_32x46`` gives 218 ps from ``clk`` to ``rd_out`` and
+50 ps of setup and hold, as the other macros, and is typical only, so its
+arcs carry the 10% derate. At 941.18 ps a write has 941.18 - 28.23 - 50 - 14
+= 848.9 ps from its launching register to a macro clocked at the mean, and a
+read leaves 941.18 - 28.23 - 239.8 - 14 - 23 = 636.2 ps behind the macro
+(14 ps of clock OCV and 23 ps of flop setup, as derived for the grade). The
+read data of both buffers goes straight into a register (the ahead register,
+the queue), so the read paths keep most of that. The clock gate puts the
+macros' clock pins some 20 to 40 ps after the register mean, which costs the
+read paths as much and gives the writes as much.
+
+Hold keeps data at a macro pin until about 67 ps after its clock at FF, and
+the later macro clock adds its delay to that, so the hold buffers of these
+pins are planned as at the other macros, five per input. The grade needed a
+flow hold margin of 10 ps at the write buffer, because sign-off's extraction
+read those pins up to 6 ps worse than the flow's. For the derivative the
+margin of the last hold repair is taken from a correlation of the flow's
+extraction with sign-off's over the worst few hundred hold endpoints at FF
+and setup endpoints at SS of a routed database, and the distribution is
+recorded in the run records.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The figures below are estimates until the derivative's first synthesis, which
+sets the outline at RTL freeze.
+
+==============================  ============  ============
+Item                            Release 1.1   Derivative
+==============================  ============  ============
+Flops of the two arrays         6,144         about 700
+Clock gates of the arrays       96            3
+Cells (um2)                     about 11,100  about 8,900
+Scan swap (um2)                 about 1,550   about 1,150
+Macros (um2)                    5,297         5,706
+Core at 53% (um2)               33,812        about 29,700
+==============================  ============  ============
+
+The six new macros add 6 x 68.1 = 408.6 um2. A 3:2 core of the new area,
+kept to whole sites (0.054 um) and rows (0.27 um), with the 2.16 um margin of
+1.0 on every side, gives a die of about 215 x 145 um, about 31,200 um2
+against the limit of 31,900 um2.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The nine macros of 1.0 keep their places relative to the core: the codec
+buffers against the north edge, the node rows in the northeast corner, the
+aging tables in two pairs on the south edge. Each new buffer is a column of
+its three macros, 1.08 um apart like the node rows:
+
+- The segment delay stands between the length pass and the emitters, about
+  36% of the core's width from the west edge and up to 80% of its height,
+  with its pins east toward the emitters, which read it every cycle.
+- The stress FIFO stands above the aging tables at half the core's width,
+  beside stage 1 of the stress update and its aging address register, with
+  its pins west toward the decoder cores that write it.
+
+Each has a pin channel of 5.4 um kept free in global placement for its hold
+buffers. The pins keep release 1.0's edges and order: each pin of 1.0's
+floorplan moves along its edge in proportion to the edge's new length, to the
+nearest track and at least two tracks past the pin before it. The bumps keep
+the 25 um lattice centred on the new die, so each rail has fewer points, and
+the grid keeps its layers and pitches.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The platform's small macros draw 1.345 pJ on each clock edge and 129 uW of
+leakage, whatever their size. A buffer's three macros are clocked once per
+pixel that passes it (a write every two pixels and a read every two), so a
+buffer moving a pixel every cycle draws 3 x 1.345 pJ x 1.0625 GHz = 4.29 mW,
+and both leak 0.77 mW at every load. The decoder runs every frame and the
+encoder only on update frames. At the loads of the power table:
+
+========================  ===========  =============  =========
+Load                      Segment      Stress FIFO    Leakage
+                          delay (mW)   (mW)           (mW)
+========================  ===========  =============  =========
+8K 120 Hz, update frame   about 4.1    about 4.1      0.77
+8K 60 Hz, updates         about 2.0    about 2.0      0.77
+Idle                      0            0              0.77
+========================  ===========  =============  =========
+
+The macros stay outside the power ratios, which count standard cells. The
+cells lose the 6,144 flops, whose entry clocks switched once every 32 or 64
+pixels, and the read multiplexers, which switched at every read. Both ratios
+are expected to stay near 1.1's (5.4% idle, 53.4% at 60 Hz) and the run
+records give the measured figures. The static drop of 1.1 was 1.54% on the
+worst rail at 61.0 mW in sign-off. The smaller die has about 11% fewer bump
+points a rail (24 against 27 pads), so at the same power the drop rises to
+about 1.7%, below the 2% limit, and the sign-off run gives the figure at the
+derivative's own power.
+
+Scan and gating
+~~~~~~~~~~~~~~~
+
+The macros are not scanned, and their clock gates open in ``test_mode`` as
+every gate does. The registers around them (staging, pending, ahead and
+queue) are ordinary flops behind clock gates, swapped and stitched like the
+rest into the eight chains, which become shorter by the flops removed. Every
+removed flop was gated, and every added one is, so the gated share stays
+near 1.1's 99.7%.

@@ -12,12 +12,17 @@ estimate_parasitics -placement
 # The tree builder puts the SRAMs on a tree of their own, clocked well ahead of
 # the registers. Their clock pins leave the clock net while the tree is built
 # and are hung on the register tree after it.
+# SRAMs behind a clock gate of their own stay on the gate's net, which the
+# tree builder treats as a branch like any other.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } { continue }
   set pin [$inst findITerm clk]
-  if { [[$pin getNet] getName] ne "core_clk" } {
-    error "[$inst getName] is clocked by [[$pin getNet] getName], not by core_clk"
+  set net [$pin getNet]
+  if { [$net getName] ne "core_clk" } {
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } { continue }
+    error "[$inst getName] is clocked by [$net getName], neither core_clk nor a clock gate"
   }
   $pin disconnect
   lappend macro_pins $pin

@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set core_width 225.234
 set core_height 150.12
+# A derivative with an outline of its own sets it in CORE_WIDTH_UM and
+# CORE_HEIGHT_UM, whole sites and rows.
+if { [info exists ::env(CORE_WIDTH_UM)] } {
+  set core_width $::env(CORE_WIDTH_UM)
+  set core_height $::env(CORE_HEIGHT_UM)
+}
 set margin 2.16
 puts [format "Core: cells %.0f um2, scan swap %.0f um2, macros %.0f um2, core %.3f x %.2f um, %.1f%% used" \
   $cell_area $scan_area $macro_area $core_width $core_height \
@@ -129,6 +135,33 @@ foreach inst $aging_tables {
 }
 set aging_end [expr { $aging_x + 2 * $pair_step - 2 * $channel }]
 
+# Codec buffer banks of 32x46 macros, where a level has them: each bank is a
+# column of three, 1.08 um apart like the node rows. The segment delay stands
+# between the length pass and the emitters with its pins east toward the
+# emitters, and the stress FIFO above the aging tables, beside stage 1 of the
+# stress update, with its pins west toward the decoder cores.
+set bank_width 6.08
+set bank_height 11.2
+set bank_step [expr { $bank_height + $row_gap }]
+set bank_span [expr { 3 * $bank_step - $row_gap }]
+set delay_banks [lsort [macros_of fakeram_32x46 {^u_enc[./]u_delay[./]}]]
+set fifo_banks [lsort [macros_of fakeram_32x46 {^u_dec[./]u_fifo[./]}]]
+if { [llength $delay_banks] ni {0 3} || [llength $fifo_banks] ni {0 3} } {
+  error "bank macros not found by name: delay [llength $delay_banks], fifo [llength $fifo_banks]"
+}
+set delay_x [expr { $x0 + $site_width * round(0.36 * $core_width / $site_width) }]
+set delay_y [expr { $y0 + 0.80 * $core_height - $bank_span }]
+set fifo_x [expr { $x0 + $site_width * round(0.50 * $core_width / $site_width) }]
+set fifo_y [expr { $y0 + $table_height + 2 * $channel }]
+foreach inst $delay_banks index {0 1 2} {
+  if { $inst eq "" } { break }
+  place $inst $delay_x [expr { $delay_y + $index * $bank_step }] MY
+}
+foreach inst $fifo_banks index {0 1 2} {
+  if { $inst eq "" } { break }
+  place $inst $fifo_x [expr { $fifo_y + $index * $bank_step }] R0
+}
+
 # Pin channels are kept free of logic in global placement, so that the hold
 # buffers of the macro inputs find room there after the clock tree. The blockages
 # are soft, so legalization and repairs may still use them.
@@ -139,6 +172,11 @@ channel_blockage [expr { $x0 + $buffer_width }] [expr { $y1 - $buffer_height }] 
   [expr { $x0 + $buffer_width + $channel }] $y1
 channel_blockage [expr { $write_x - $channel }] [expr { $y1 - $buffer_height }] $write_x $y1
 channel_blockage [expr { $node_x - $channel }] [expr { $y1 - 3 * $row_height_macro - 2 * $row_gap }] $node_x $y1
+if { [llength $delay_banks] } {
+  channel_blockage [expr { $delay_x + $bank_width }] $delay_y [expr { $delay_x + $bank_width + $channel }] \
+    [expr { $delay_y + $bank_span }]
+  channel_blockage [expr { $fifo_x - $channel }] $fifo_y $fifo_x [expr { $fifo_y + $bank_span }]
+}
 foreach pair {0 1} {
   set left [expr { $aging_x + $pair * $pair_step }]
   set right [expr { $left + 2 * $table_width }]
@@ -164,10 +202,55 @@ proc edge {side from to} {
   return [format "%s:%.2f-%.2f" $side $from $to]
 }
 
+# A derivative with an outline of its own keeps release 1.0's pin edges and the
+# order of the pins along each edge. Each pin moves in proportion to its edge's
+# new length, to the nearest track of its layer, and at least two tracks past
+# the pin before it.
+proc scale_pins {entries old_width old_height} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set new_width [$die xMax]
+  set new_height [$die yMax]
+  set sides {west {} east {} south {} north {}}
+  foreach entry $entries {
+    lassign $entry bterm layer x1 y1 x2 y2 status x y
+    set distances [list west $x east [expr { $old_width - $x }] south $y north [expr { $old_height - $y }]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    dict lappend sides $side $entry
+  }
+  set placed {}
+  dict for {side members} $sides {
+    set along [expr { $side in {west east} ? 8 : 7 }]
+    set ratio [expr { $side in {west east} ? double($new_height) / $old_height : double($new_width) / $old_width }]
+    set last ""
+    foreach entry [lsort -integer -index $along $members] {
+      lassign $entry bterm layer x1 y1 x2 y2 status x y
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      set tracks [expr { $side in {west east} ? [$grid getGridY] : [$grid getGridX] }]
+      set step [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+      set target [expr { round([lindex $entry $along] * $ratio) }]
+      if { $last ne "" && $target < $last + 2 * $step } { set target [expr { $last + 2 * $step }] }
+      set index [expr { int(ceil(double($target - [lindex $tracks 0]) / $step)) }]
+      if { $index >= [llength $tracks] } { error "pin [$bterm getName] runs past the $side edge" }
+      set position [lindex $tracks $index]
+      switch $side {
+        west  { set y $position }
+        east  { set y $position ; set x [expr { $x - $old_width + $new_width }] }
+        south { set x $position }
+        north { set x $position ; set y [expr { $y - $old_height + $new_height }] }
+      }
+      lappend placed [list $bterm $layer $x1 $y1 $x2 $y2 $status $x $y]
+      set last $position
+    }
+  }
+  return $placed
+}
+
 # A level that must fit release 1.0's place in the chip takes each signal
 # pin's layer, shape and placement from 1.0's floorplan, which PIN_SOURCE_DEF
 # names, instead of placing its own.
-proc copy_pins {def_file} {
+proc copy_pins {def_file {scaled 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set file [open $def_file]
@@ -176,11 +259,15 @@ proc copy_pins {def_file} {
   if { ![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units] } {
     error "$def_file gives no distance units"
   }
+  if { ![regexp {\nDIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;} $text -> old_width old_height] } {
+    error "$def_file gives no die area from the origin"
+  }
   if { ![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins] } {
     error "$def_file has no PINS section"
   }
   set scale [expr { [$tech getDbUnitsPerMicron] / double($def_units) }]
   set copied 0
+  set entries {}
   foreach {match entry} [regexp -all -inline {\n +- ([^;]*;)} $pins] {
     if { [regexp {USE (POWER|GROUND)} $entry] } { continue }
     if { ![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
@@ -190,10 +277,15 @@ proc copy_pins {def_file} {
     set name [string map {\\ {}} $name]
     set bterm [$block findBTerm $name]
     if { $bterm eq "NULL" } { error "$def_file names a pin $name that the netlist lacks" }
+    lappend entries [list $bterm $layer $x1 $y1 $x2 $y2 $status [expr { round($x * $scale) }] [expr { round($y * $scale) }]]
+  }
+  if { $scaled } { set entries [scale_pins $entries [expr { round($old_width * $scale) }] [expr { round($old_height * $scale) }]] }
+  foreach entry $entries {
+    lassign $entry bterm layer x1 y1 x2 y2 status x y
     foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] [expr { round(($x + $x1) * $scale) }] \
-      [expr { round(($y + $y1) * $scale) }] [expr { round(($x + $x2) * $scale) }] [expr { round(($y + $y2) * $scale) }]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr { $x + round($x1 * $scale) }] \
+      [expr { $y + round($y1 * $scale) }] [expr { $x + round($x2 * $scale) }] [expr { $y + round($y2 * $scale) }]
     $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
     incr copied
   }
@@ -206,6 +298,8 @@ proc copy_pins {def_file} {
 
 if { [info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne "" } {
   copy_pins $::env(PIN_SOURCE_DEF)
+} elseif { [info exists ::env(PIN_SCALE_DEF)] && $::env(PIN_SCALE_DEF) ne "" } {
+  copy_pins $::env(PIN_SCALE_DEF) 1
 } else {
   set pixel_top [expr { $y1 - $buffer_height - 2 }]
   set_io_pin_constraint -region [edge left [expr { $y0 + 2 }] $pixel_top] \

@@ -19,6 +19,8 @@ foreach flavour {LVT RVT SLVT} {
 }
 lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_128x64}
+# A level with memories of its own names their masters in LEVEL_MACROS.
+if { [info exists ::env(LEVEL_MACROS)] } { lappend macro_masters {*}$::env(LEVEL_MACROS) }
 foreach macro $macro_masters {
   lappend slow_libs $lib_dir/$macro.lib
 }
