@@ -86,7 +86,8 @@ compact-coverage: compact-inputs
 COMPACT_UNIT_DIR := $(COMPACT_DIR)/unit
 COMPACT_UNITS := osc_seg_delay osc_stress_fifo
 COMPACT_UNIT_FILES = rtl/osc_clock_gate.sv rtl/osc_sram_32x46.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
-  tb/macros/fakeram_32x46.sv rtl/$(1).sv tb/$(1)_tb.sv
+  tb/macros/fakeram_32x46.sv rtl/$(1).sv $(COMPACT_UNIT_REFERENCE_$(1)) tb/$(1)_tb.sv
+COMPACT_UNIT_REFERENCE_osc_stress_fifo := tb/osc_stress_fifo_ref.sv
 COMPACT_BAD_CASES := $(sort $(wildcard tests/cases/bad_seg_delay_*.patch tests/cases/bad_stress_fifo_*.patch))
 VERILATOR_COMPACT_UNIT = verilator --binary --timing --timescale 1ns/1ps -O3 -CFLAGS -O2 -Wno-fatal --top-module $(1)_tb
 
@@ -100,28 +101,24 @@ endef
 
 .PHONY: compact-unit compact-unit-bad
 
-compact-unit: $(COMPACT_SRC)/patched
-	$(foreach unit,$(COMPACT_UNITS),$(call compact_unit,$(unit),$(COMPACT_SRC),$(COMPACT_UNIT_DIR)/$(unit))
-	@test "$$(grep -v '^- ' $(COMPACT_UNIT_DIR)/$(unit)/run.log | tail -n 1)" = "BENCH PASS" \
-	  || (echo "compact-unit: $(unit) failed"; exit 1)
-	)
+compact-unit: $(addprefix compact-unit-,$(COMPACT_UNITS))
+
+compact-unit-osc_%: $(COMPACT_SRC)/patched
+	$(call compact_unit,osc_$*,$(COMPACT_SRC),$(COMPACT_UNIT_DIR)/osc_$*)
+	@test "$$(grep -v '^- ' $(COMPACT_UNIT_DIR)/osc_$*/run.log | tail -n 1)" = "BENCH PASS" \
+	  || (echo "compact-unit: osc_$* failed"; exit 1)
 
 # The unit that a bad case breaks is named in the case's file name.
-compact-unit-bad: $(COMPACT_SRC)/patched
+compact-unit-bad: $(patsubst tests/cases/%.patch,compact-case-%,$(COMPACT_BAD_CASES))
 	@test -n "$(COMPACT_BAD_CASES)" || (echo "compact-unit-bad: no bad cases"; exit 1)
-	$(foreach case,$(COMPACT_BAD_CASES),$(call compact_bad,$(case))
-	)
 
-define compact_bad
-	@rm -rf $(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))
-	@mkdir -p $(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))/src
-	@cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))/src/
-	@patch -s -p1 -d $(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))/src < $(1)
-	$(call compact_unit,$(if $(findstring seg_delay,$(1)),osc_seg_delay,osc_stress_fifo),$(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))/src,$(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))/run)
-	@grep -q 'BENCH FAIL' $(COMPACT_UNIT_DIR)/bad/$(basename $(notdir $(1)))/run/run.log \
-	  || (echo "compact-unit-bad: $(notdir $(1)) passed"; exit 1)
-	@echo "compact-unit-bad: $(notdir $(1)) failed as it should"
-endef
+compact-case-%: $(COMPACT_SRC)/patched
+	@rm -rf $(COMPACT_UNIT_DIR)/bad/$* && mkdir -p $(COMPACT_UNIT_DIR)/bad/$*/src
+	@cp -r $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_UNIT_DIR)/bad/$*/src/
+	@patch -s -p1 -d $(COMPACT_UNIT_DIR)/bad/$*/src < tests/cases/$*.patch
+	$(call compact_unit,$(if $(findstring seg_delay,$*),osc_seg_delay,osc_stress_fifo),$(COMPACT_UNIT_DIR)/bad/$*/src,$(COMPACT_UNIT_DIR)/bad/$*/run)
+	@grep -q 'BENCH FAIL' $(COMPACT_UNIT_DIR)/bad/$*/run/run.log || (echo "compact-unit-bad: $* passed"; exit 1)
+	@echo "compact-unit-bad: $* failed as it should"
 
 # SIGN-OFF
 
@@ -149,6 +146,29 @@ compact-power: compact-inputs
 compact-signoff: compact-inputs
 	$(MAKE) views $(COMPACT_ARGS)
 	$(MAKE) -k signoff-run checks check-clock check-scan power handoff $(COMPACT_ARGS) $(COMPACT_CHECK_ARGS)
+
+# HOLD MARGIN
+
+# Endpoint slacks of the final database with the flow's extraction and with
+# the extraction of the sign-off run that COMPACT_CORRELATION_RUN names, and
+# their comparison, which gives the hold margin of the last repair.
+COMPACT_CORRELATION_RUN ?= build/signoff/compact
+COMPACT_CORRELATION_DIR := $(COMPACT_DIR)/correlation
+
+.PHONY: compact-correlation
+
+compact-correlation: compact-inputs
+	@rm -rf $(COMPACT_CORRELATION_DIR) && mkdir -p $(COMPACT_CORRELATION_DIR)
+	BUILD_DIR=$(COMPACT_DIR) $(COMPACT_FLOW) SPEF_SLOW=$(COMPACT_DIR)/final/final.slow.spef \
+	  SPEF_FAST=$(COMPACT_DIR)/final/final.fast.spef SLACK_FILE=$(COMPACT_CORRELATION_DIR)/flow.txt \
+	  $(ROUTER) flow/correlation.tcl > $(COMPACT_CORRELATION_DIR)/flow.log 2>&1 \
+	  || (tail -20 $(COMPACT_CORRELATION_DIR)/flow.log; exit 1)
+	BUILD_DIR=$(COMPACT_DIR) $(COMPACT_FLOW) SPEF_SLOW=$(COMPACT_CORRELATION_RUN)/parasitics/SS.spef \
+	  SPEF_FAST=$(COMPACT_CORRELATION_RUN)/parasitics/FF.spef SLACK_FILE=$(COMPACT_CORRELATION_DIR)/signoff.txt \
+	  $(ROUTER) flow/correlation.tcl > $(COMPACT_CORRELATION_DIR)/signoff.log 2>&1 \
+	  || (tail -20 $(COMPACT_CORRELATION_DIR)/signoff.log; exit 1)
+	python3 flow/correlation.py $(COMPACT_CORRELATION_DIR)/flow.txt $(COMPACT_CORRELATION_DIR)/signoff.txt \
+	  $(COMPACT_CORRELATION_DIR)/report.txt
 
 # CONTINUOUS INTEGRATION
 
