@@ -418,3 +418,102 @@ those of the sign-off command from its slack check on g3, run t3.
      - The kit's SS and FF Liberty, whose AND2x2 gives 18.3, 22.4 and
        29.8 ps and 11.0, 12.6 and 15.6 ps at 1.44 fF. The cell-by-cell
        leakage of w3's idle and full-load runs.
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (specification, compact derivative) was
+reviewed from the requirements, the derivative's targets and the
+specification alone, after the buffers' RTL and unit tests were written and
+before the derivative's first layout run. The table gives its findings, each
+carried into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan counted 1.345 pJ once a cycle for a clocked macro. The views
+       charge it on each clock edge, rising and falling, so a cycle costs
+       2.69 pJ. Release 1.0's nine ungated macros read 25.72 mW, which is
+       9 x 2.69 pJ x 1.0625 GHz. A buffer moving a pixel every cycle draws
+       8.57 mW, not 4.29 mW.
+     - high
+     - The plan counts 2.69 pJ for each cycle in which a macro is clocked
+       and gives cells and macros at the three loads against release 1.1,
+       with both ratios.
+     - Power runs of the derivative at the three loads (``make
+       compact-power``), macro group against 6 x 2.86 mW times the share
+       of access cycles.
+   * - C2
+     - At the new total, about 72 mW with the macros' own power, the drop
+       scaled from 1.1's 1.54% would read about 2.05% on a die of 215.5 um,
+       because the ninth column of bumps needs a die of 216.0 um, and the
+       outermost column moves to 20 um from the east edge beside the node
+       rows.
+     - high
+     - The die is at least 216.0 um wide, so each rail keeps 27 bumps. The
+       plan states the drop at the new total and the feed points a rail.
+     - The floorplan stage's die (217.134 um) and bump count, and sign-off's
+       IR check on the derivative.
+   * - C3
+     - A 31,900 um2 die holds at most 10,377 um2 of cells after scan at 53%,
+       3% above the estimate, and the plan did not state the bound.
+     - medium
+     - The bound is stated, and the synthesis probe sizes the outline
+       before the floorplan.
+     - Synthesis of the patch, 9,143 um2 of cells and 1,151 um2 of scan
+       swap, and the floorplan stage's die of 31,717 um2.
+   * - C4
+     - A reset, ``DEC_RESTART`` or an abandoned frame in the cycle of a
+       macro read let the read's data load an old pixel after the clear,
+       and a record of written words kept over an abandon would let a new
+       frame read the old word 0.
+     - medium
+     - Each clear cancels a read in flight with priority and resets the
+       record of written words.
+     - Unit tests ``make compact-unit`` (clears and resets at random
+       cycles, compared cycle by cycle with the flop arrays) and the bad
+       case ``bad_seg_delay_clear_keeps_ahead``.
+   * - C5
+     - The FIFO's port schedule was not stated. A read for an odd oldest
+       pixel followed by a read of the next pair could leave a pair write
+       waiting behind two reads.
+     - medium
+     - The pair write takes the port whenever it comes, and a read that
+       meets it goes one cycle later. The four-pixel read-ahead covers that
+       cycle, so the head never waits while 1.1's would have data.
+     - Unit test of the FIFO against 1.1's logic in random traffic,
+       including full and empty periods and pops every cycle, and the bad
+       case ``bad_stress_fifo_write_dropped``.
+   * - C6
+     - The plan did not say which clock runs the FIFO's head and queue. On
+       the decoder's unit clock the head would stop advancing after a header
+       stop while stage 1 still pops.
+     - medium
+     - The head, the read-ahead and the macros run on gates of their own
+       from the core clock. A segment delay read-ahead that waits for a
+       word holds no clock.
+     - Unit tests with the unit clock stopped at random, the testbench
+       runs ``header_abort`` and ``underflow``, and the idle power run.
+   * - C7
+     - Wording: the gate count of the table, "a fifth of the cells" (14%),
+       "word j read with its even pixel" (read one word ahead) and "read
+       every cycle" (every second cycle).
+     - low
+     - Corrected in the specification.
+     - Synthesis of the patch.
+   * - C8
+     - No flow rule produced or bounded the gated macro clock's lag of 20
+       to 40 ps after the register mean, on which the hold plan rests.
+     - low
+     - Each buffer's gate is a sink of the register tree and drives its
+       three macros, and the clock tree stage reports each macro's arrival
+       against the mean.
+     - The clock tree stage's report of the six macro clock pins, and
+       sign-off's hold check at FF.

@@ -971,7 +971,7 @@ Compact derivative
 
 The compact derivative (level ``spittal_osc_compact``) is the function of
 release 1.1, ``STRESS_SAT`` included, at the slice's own 1.0625 GHz, on a
-smaller outline. About a fifth of the cells of 1.1 are two addressed flop
+smaller outline. About 14% of the cells of 1.1 belong to two addressed flop
 arrays of the codec with wide read multiplexers: the encoder's segment delay
 (64 entries of 64 bits, read through a 64:1 multiplexer) and the decoder's
 stress FIFO (32 entries of 64 bits, read through a 32:1 multiplexer). The
@@ -1052,18 +1052,22 @@ Hazards:
   has passed stage 2, and read only after the raw decision of its segment,
   which follows the segment's last write.
 - Segment ``k + 1`` over segment ``k``: in 1.1 pixel ``x`` is read no later
-  than pixel ``x + 64`` is written. The derivative reads word ``j`` with its
-  even pixel, one cycle before the odd one, and writes it with its odd pixel
-  or one cycle later, so the read still comes first. Where both fall in one
-  cycle the read takes the port and the write waits.
+  than pixel ``x + 64`` is written. The derivative reads word ``j`` from the
+  macros in the cycle of the even ``read_go`` of word ``j - 1``, at least two
+  cycles before the odd pixel of word ``j`` is read, and writes it with its
+  odd pixel or one cycle later, so the read still comes first. Where both
+  fall in one cycle the read takes the port and the write waits.
 - A gap in ``pix_in_valid`` stops the writes and the staging register holds.
   The end of a line or frame needs nothing, since every line has an even
   number of pixels.
 - A frame abandoned on a header error or an overflow clears the encoder one
-  cycle after the abort. The staging, pending and ahead state is dropped with
-  it, and the next frame starts at word 0 of its first line.
-- A reset of the core domain clears the same state. The fabric domain does
-  not reach the encoder.
+  cycle after the abort. The staging, pending and ahead state and the record
+  of written words are dropped with it, a read in flight is cancelled, and
+  the next frame starts at word 0 of its first line.
+- A reset of the core domain clears the same state, with priority over any
+  access. The fabric domain does not reach the encoder.
+- A read-ahead that waits for a word needs no clock of its own: it waits
+  for a write, which comes with the unit clock running.
 - No word is read before it has been written since reset, because the
   read-ahead waits for the write of each word, so no unknown value reaches a
   control path.
@@ -1075,34 +1079,41 @@ The FIFO keeps its ports, counters and reservation: at most 32 pixels are
 issued and not yet popped, and the head register ``fifo_data`` shows the
 oldest pixel with ``fifo_valid``. Pixel number ``s`` (the write count) lies in
 word ``s[4:1]``. Every pixel is written to the macros in pairs, through a
-staging register for the even pixel and a pending register for a pair whose
-write meets a read. Behind the head register a queue of a few flops holds the
-next pixels in order. The queue is refilled one cycle ahead of need by pair
-reads from the macros, and, for a pixel that is not yet in the macros (in the
-staging or pending register, or being pushed), by a path from that register.
+staging register for the even pixel, and the pair write takes the port in
+the cycle of its odd pixel. Behind the head register a read-ahead of four
+pixel slots holds the next pixels in order, pixel ``s`` in slot ``s[1:0]``. The read-ahead is refilled in order by pair reads from the macros (one pixel
+when the next one is odd), and, for a pixel not yet in the macros (in the
+staging register, or being pushed), by a path from that register. A read is
+issued when its pixels fit the read-ahead after this cycle's pop, and a read
+that meets a pair write goes one cycle later. Writes come at most every
+second cycle, and a read refills two slots, so four slots cover the delayed
+read with a pop every cycle and the head never waits while 1.1's FIFO would
+have data.
 While the FIFO holds no more pixels than its flops, nothing is read from the
 macros, and a pixel pushed into an empty FIFO is at the head in the next
 cycle, as in 1.1.
 
-The macros are clocked from the core clock through their own gate, not from
-the decoder's unit clock, because pops arrive while the unit clock may be
-stopped, and the unit's activity flag stays high while a pending write or a
-read-ahead needs the clock.
+The head register, the read-ahead and the macros are clocked from the core clock
+through gates of their own, not from the decoder's unit clock, because after
+a header stop or a starved decoder the unit clock stops while stage 1 still
+pops a pixel every cycle. The unit's activity flag stays high while a pending
+write needs the unit clock.
 
 Cases:
 
 - A decoder stall between an even and an odd pixel leaves the even pixel in
-  the staging register, from which the queue takes it when the FIFO drains to
-  it.
+  the staging register, from which the read-ahead takes it when the FIFO
+  drains to it.
 - An underflow needs nothing: the consumer pops only a valid head, as in 1.1.
 - ``DEC_RESTART``, a header error with its stop, and the end of a line or
   frame behave as in 1.1. The restart clears the counters, the staging and
   pending registers and the queue in the cycle after it, as it clears the 1.1
-  counters.
+  counters, and a macro read in flight is cancelled, so its data never
+  enters the empty FIFO.
 - A reset of the core domain clears the same state. An access in the first
   cycle after a reset or a restart sees an empty FIFO.
-- A word is read only when the queue needs a pixel that was written to it
-  since the last reset or restart, so no unknown macro output reaches
+- A word is read only when the read-ahead needs a pixel that was written to
+  it since the last reset or restart, so no unknown macro output reaches
   ``fifo_valid`` or any control register.
 
 Paths at the macros
@@ -1115,13 +1126,18 @@ arcs carry the 10% derate. At 941.18 ps a write has 941.18 - 28.23 - 50 - 14
 read leaves 941.18 - 28.23 - 239.8 - 14 - 23 = 636.2 ps behind the macro
 (14 ps of clock OCV and 23 ps of flop setup, as derived for the grade). The
 read data of both buffers goes straight into a register (the ahead register,
-the queue), so the read paths keep most of that. The clock gate puts the
-macros' clock pins some 20 to 40 ps after the register mean, which costs the
-read paths as much and gives the writes as much.
+the read-ahead), so the read paths keep most of that. Each buffer's clock gate is
+a sink of the register tree, and the tree builder balances the branch behind
+it with the registers, so the six macro clock pins come near the register
+mean. The plan allows 40 ps either way, for which the hold buffers below are
+counted. The clock tree stage reports each macro's arrival against the mean.
+In the first layout run k1 the six pins came 10.6 to 22.2 ps before the
+mean (SS and FF), which takes that much from the writes' setup and adds it
+to the reads'.
 
 Hold keeps data at a macro pin until about 67 ps after its clock at FF, and
-the later macro clock adds its delay to that, so the hold buffers of these
-pins are planned as at the other macros, five per input. The grade needed a
+a macro clock later than the mean adds its lag to that, so the hold buffers
+of these pins are planned as at the other macros, five per input. The grade needed a
 flow hold margin of 10 ps at the write buffer, because sign-off's extraction
 read those pins up to 6 ps worse than the flow's. For the derivative the
 margin of the last hold repair is taken from a correlation of the flow's
@@ -1132,24 +1148,33 @@ recorded in the run records.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The figures below are estimates until the derivative's first synthesis, which
-sets the outline at RTL freeze.
+The derivative's first synthesis (the release 1.0 script on the patched
+sources) gives the outline:
 
 ==============================  ============  ============
 Item                            Release 1.1   Derivative
 ==============================  ============  ============
-Flops of the two arrays         6,144         about 700
-Clock gates of the arrays       96            3
-Cells (um2)                     about 11,100  about 8,900
-Scan swap (um2)                 about 1,550   about 1,150
+Synthesized cells               65,399        57,525
+Flops                           21,332        15,782
+Cells (um2)                     11,116        9,143
+Scan swap (um2)                 1,555         1,151
 Macros (um2)                    5,297         5,706
-Core at 53% (um2)               33,812        about 29,700
+Start (um2)                     17,968        15,999
 ==============================  ============  ============
 
-The six new macros add 6 x 68.1 = 408.6 um2. A 3:2 core of the new area,
-kept to whole sites (0.054 um) and rows (0.27 um), with the 2.16 um margin of
-1.0 on every side, gives a die of about 215 x 145 um, about 31,200 um2
-against the limit of 31,900 um2.
+The two arrays had 6,144 flops and 96 clock gates. The derivative adds 594
+flops (staging, pending, ahead, read-ahead and their control) and 12 clock
+gates, and each new macro is 6.08 x 11.2 = 68.1 um2. The die of 31,900 um2,
+less the 2.16 um margin on every side, holds a 3:2 core of 30,346 um2, which
+at 53% takes 16,083 um2: 10,377 um2 of cells after scan beside the macros.
+The start of 15,999 um2 is 84 um2 inside that bound.
+
+A 3:2 core of 15,999 / 0.53 = 30,187 um2 in whole sites (0.054 um) and rows
+(0.27 um) is 212.814 x 141.75 um (3,941 sites, 525 rows, 1.501:1), 30,166 um2,
+and the start fills 53.0% of it. The die is 217.134 x 146.07 um, 31,717 um2,
+0.6% under the limit of 31,900 um2. Its width keeps nine columns of bumps
+(which need 216.0 um), and so 27 bumps a rail, as on 1.0's die. This
+outline is frozen with the derivative's RTL.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1176,31 +1201,43 @@ the grid keeps its layers and pitches.
 Power and drop
 ~~~~~~~~~~~~~~
 
-The platform's small macros draw 1.345 pJ on each clock edge and 129 uW of
-leakage, whatever their size. A buffer's three macros are clocked once per
-pixel that passes it (a write every two pixels and a read every two), so a
-buffer moving a pixel every cycle draws 3 x 1.345 pJ x 1.0625 GHz = 4.29 mW,
-and both leak 0.77 mW at every load. The decoder runs every frame and the
-encoder only on update frames. At the loads of the power table:
+The platform's small macros draw 1.345 pJ on each clock edge, rising and
+falling, so 2.69 pJ in each cycle in which they are clocked, and 129 uW of
+leakage, whatever their size. Release 1.0's nine ungated macros bear this
+out: 9 x 2.69 pJ x 1.0625 GHz = 25.72 mW, the clock energy of their views in
+s7. A buffer's three macros are clocked once for each pixel that passes (a
+pair write every two pixels and a pair read every two), so a buffer moving a
+pixel every cycle draws 3 x 2.69 pJ x 1.0625 GHz = 8.57 mW, 8.19 mW over the
+1,920 busy cycles of a 2,010-cycle line. The FIFO writes every pixel but
+skips the read of pixels that reach the head from its flops, which happens
+only while it holds four pixels or fewer. The decoder runs every frame and
+the encoder only on update frames:
 
-========================  ===========  =============  =========
-Load                      Segment      Stress FIFO    Leakage
-                          delay (mW)   (mW)           (mW)
-========================  ===========  =============  =========
-8K 120 Hz, update frame   about 4.1    about 4.1      0.77
-8K 60 Hz, updates         about 2.0    about 2.0      0.77
-Idle                      0            0              0.77
-========================  ===========  =============  =========
+========================  ===========  ============  =========  =========
+Load                      Segment      Stress FIFO   Leakage    Six
+                          delay (mW)   (mW)          (mW)       macros
+========================  ===========  ============  =========  =========
+8K 120 Hz, update frame   8.19         8.19          0.77       17.15
+8K 60 Hz, updates         4.10         4.10          0.77       8.97
+Idle                      0            0             0.77       0.77
+========================  ===========  ============  =========  =========
 
-The macros stay outside the power ratios, which count standard cells. The
+The nine macros of 1.0 are clocked every cycle and stay at 26.9 mW by their
+views at every load, so the macros come to about 44.1, 35.9 and 27.7 mW
+against 26.9 mW in 1.1. The power ratios count standard cells only. The
 cells lose the 6,144 flops, whose entry clocks switched once every 32 or 64
 pixels, and the read multiplexers, which switched at every read. Both ratios
-are expected to stay near 1.1's (5.4% idle, 53.4% at 60 Hz) and the run
-records give the measured figures. The static drop of 1.1 was 1.54% on the
-worst rail at 61.0 mW in sign-off. The smaller die has about 11% fewer bump
-points a rail (24 against 27 pads), so at the same power the drop rises to
-about 1.7%, below the 2% limit, and the sign-off run gives the figure at the
-derivative's own power.
+should stay near 1.1's (5.4% idle, 53.4% at 60 Hz), and the run records give
+the measured figures beside 1.1's 26.32, 14.07 and 1.42 mW of cells.
+
+Sign-off adds the six macros from their views to its power, beside the
+estimates of the nine. At 1.1's 61.0 mW the drop was 1.54% on the worst
+rail. With the six macros at full load and about 3 mW less in the cells,
+the total is about 75 mW, and the drop scales to about 1.9% with the same
+27 bumps a rail over a die 11% smaller, which leaves little of the 2%. The
+first routed database's sign-off IR check decides. Should it read above 2%,
+the worst point lies under the node rows or the new columns, and the first
+change is to halve the pitch of the M8 and M9 straps there.
 
 Scan and gating
 ~~~~~~~~~~~~~~~
@@ -1211,3 +1248,12 @@ queue) are ordinary flops behind clock gates, swapped and stitched like the
 rest into the eight chains, which become shorter by the flops removed. Every
 removed flop was gated, and every added one is, so the gated share stays
 near 1.1's 99.7%.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 656376b, which adds
+``compact/derivative.patch``. The outline at freeze is the one derived
+above, a core of 212.814 x 141.75 um in a die of 217.134 x 146.07 um
+(31,717 um2). From there on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
