@@ -35,6 +35,24 @@ spittal_osc_1200,setup_slack_ns,0.02111
 spittal_osc_1200,synth_cells,65984
 spittal_osc_1200,timed_endpoints,87807
 spittal_osc_1200,wire_length_um,535779
+spittal_osc_compact,bench_latency_cycles,12
+spittal_osc_compact,bench_line_cycles,1920
+spittal_osc_compact,bench_video_end_ns,18556
+spittal_osc_compact,bench_video_start_ns,3176
+spittal_osc_compact,bench_write_slots_peak,226
+spittal_osc_compact,cell_area_um2,10917.1
+spittal_osc_compact,core_area_um2,30166.4
+spittal_osc_compact,die_area_um2,31716.8
+spittal_osc_compact,excepted_endpoints,9306
+spittal_osc_compact,exceptions,15
+spittal_osc_compact,hold_slack_ns,0.003972
+spittal_osc_compact,max_delays_ns,0.941
+spittal_osc_compact,period_ns,0.94118
+spittal_osc_compact,power_mw,74.2319
+spittal_osc_compact,setup_slack_ns,0.027019
+spittal_osc_compact,synth_cells,57510
+spittal_osc_compact,timed_endpoints,66029
+spittal_osc_compact,wire_length_um,431210
 spittal_osc_eco,bench_latency_cycles,12
 spittal_osc_eco,bench_line_cycles,1920
 spittal_osc_eco,bench_video_end_ns,18556
