@@ -134,6 +134,12 @@ COMPACT_CHECK_ARGS = CHECK_DIR=build/checks_compact VT_STAGE=final CLOCK_STAGE=f
 
 .PHONY: compact-signoff-run compact-signoff-release compact-checks compact-power compact-handoff compact-signoff
 
+# The frozen check of signoff/spittal_osc_compact.toml starts from release
+# 1.0's final DEF, which the final stage of 1.0 writes beside its database.
+COMPACT_FROZEN_START := build/$(DESIGN)/final/final.odb
+
+compact-signoff-run compact-signoff-release: $(COMPACT_FROZEN_START)
+
 compact-signoff-run compact-signoff-release compact-handoff: compact-inputs
 	$(MAKE) $(patsubst compact-%,%,$@) $(COMPACT_ARGS) $(COMPACT_CHECK_ARGS)
 
@@ -143,7 +149,7 @@ compact-checks: compact-inputs
 compact-power: compact-inputs
 	$(MAKE) power $(COMPACT_ARGS) $(COMPACT_CHECK_ARGS)
 
-compact-signoff: compact-inputs
+compact-signoff: compact-inputs $(COMPACT_FROZEN_START)
 	$(MAKE) views $(COMPACT_ARGS)
 	$(MAKE) -k signoff-run checks check-clock check-scan power handoff $(COMPACT_ARGS) $(COMPACT_CHECK_ARGS)
 
