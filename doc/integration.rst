@@ -325,6 +325,79 @@ either grade can take the slice's place in the chip. For the chip:
   and package model. A chip that sized its supply for 1.0 must allow for
   the 13% more power of the grade.
 
+Compact derivative
+------------------
+
+The derivative ``spittal_osc_compact`` (release 1.3) runs the function of
+release 1.1 at 1.0625 GHz on a smaller outline, with the segment delay and
+the stress FIFO in six ``fakeram_32x46`` macros. ``make`` builds its views in
+``build/spittal_osc_compact/handoff`` with the same file names as 1.0's. It
+takes a slice's place in the chip with its own abstract, views and package
+model. For the chip:
+
+- The die is 217.134 x 146.07 um (31,717 um2) and the core 212.814 x
+  141.75 um, with the same 2.16 um margin, against 229.554 x 154.44 um for
+  1.0. The ports, pin layers, pin edges and the order of the pins along
+  each edge are 1.0's, so the chip's channels keep their order. Each pin
+  moved along its edge in proportion to the edge's length (run k3):
+
+  =====  ======================================  =====  ============================
+  Edge   Ports                                   Pins   Span from the SW corner (um)
+  =====  ======================================  =====  ============================
+  West   ``pix_in_*``                            51     y 31.55 to 39.42
+  East   ``pix_out_*``                           51     y 39.42 to 56.60
+  North  ``str_rd_*``                            130    x 19.84 to 57.61
+  North  ``str_wr_*``                            130    x 129.08 to 141.47
+  North  ``node_rd_*``                           66     x 183.56 to 193.21
+  South  ``core_clk``                            1      x 4.91
+  South  ``core_rst_n``, ``scan_*``,             19     x 7.74 to 42.92
+         ``test_mode``
+  South  ``fab_clk``, ``fab_rst_n``, ``ahb_*``   100    x 134.27 to 204.44
+  =====  ======================================  =====  ============================
+
+  With four derivatives in a row the slice pitch of 250 um leaves a channel
+  of about 33 um; a pitch of 250 um stays a multiple of the bumps' 50 um.
+- The block holds fifteen macros: the nine of 1.0 and six 32x46 macros in two
+  columns, at 36% of the core's width west of the emitters and at half the
+  width above the aging tables. The GDS has them as empty cells, like the
+  nine, so the chip's DRC and LVS must merge their layouts or carry them as
+  black boxes.
+- ``core_clk`` enters at the southwest corner, as in 1.0. The Liberty views
+  give the earliest and latest ``core_clk`` arrival at a register as 198.6 to
+  247.5 ps at SS, 155.5 to 194.6 ps at TT and 132.8 to 166.4 ps at FF (1.0:
+  215.6 to 269.6, 168.5 to 212.2 and 144.2 to 183.8 ps), because the core is
+  smaller and 15,412 core registers hang on the tree against 1.0's 20,906
+  (run k3). The project's clock check on the final SPEF reads an insertion
+  of 267.7 ps and a skew of 51.0 ps at SS, against 288.4 and 56.0 ps for
+  1.0, and the port registers lie within 20.8 ps of the mean at SS against
+  27.1 ps (run k3). The chip's tree must deliver the clock to the derivative
+  about 20 ps later than to 1.0. The port budgets of Port timing hold in absolute time, so the chip must
+  time the derivative with its own views and deliver the clock by its own
+  mean.
+- Hold inside the slice keeps +4.0 ps at FF in the sign-off run (run k2),
+  against +3.2 ps for 1.0, so the chip's flat timing must still check hold
+  inside the slices.
+- Scan keeps its eight chains on the same ports. Chains 0 to 6 hold 2,201
+  or 2,202 core flops each (15,412 in all, against 2,986 or 2,987 in 1.0) and
+  chain 7 the 370 fabric flops, so the tester's core shift is about 785
+  cycles shorter. The macros are not scanned. The order is in
+  ``build/spittal_osc_compact/cts/chains.txt`` (run k3).
+- The standard cells draw 25.37 mW at 120 Hz with updates, 13.57 mW at
+  60 Hz and 1.38 mW idle at TT, against 26.32, 14.07 and 1.42 mW in 1.1,
+  with shares of 53.5% and 5.4% (run k3). The macros draw more: 43.86,
+  35.82 and 27.66 mW at the three loads by their views, against 26.9 mW at
+  every load for the nine of 1.0, because each of the six new macros costs
+  2.69 pJ in every cycle in which it is clocked. In all the derivative draws
+  about 69 mW at full load against 53 mW for 1.1.
+- The grid keeps its layers, widths and pitches on the new outline, and the
+  LEF gives 21 VDD and 21 VSS straps on M9 as supply pins. The package model
+  centres the 25 um lattice on the smaller die, which leaves 108 VDD and 135
+  VSS feed points against 117 each on 1.0. The sign-off IR check counts
+  74.23 mW, with the six macros from their views and the nine's estimates,
+  and reads a static drop of 1.69% (11.8 mV) on VDD and 1.32% on VSS
+  against the limit of 2% (run k2), against 1.54% for 1.0. A chip that
+  sized its supply for 1.0 must allow for about 13 mW more a slice.
+
 What rests on estimates
 -----------------------
 

@@ -1,13 +1,96 @@
 Release notes
 =============
 
-Spittal-OSC is released in three levels, and one ``make`` builds all of them
+Spittal-OSC is released in four levels, and one ``make`` builds all of them
 from the same tree. Release 1.0 is the slice ``spittal_osc`` at 1.0625 GHz.
 Release 1.1 adds the ``STRESS_SAT`` register as an ECO on 1.0's released
 layout. Release 1.2 is the 1,200 MHz grade ``spittal_osc_1200``, the function
-of 1.1 built afresh in 1.0's footprint. Each level has a release run, a
-``make signoff`` on a fresh clone, and every run named here is listed in
-``runs/README.rst``.
+of 1.1 built afresh in 1.0's footprint. Release 1.3 is the compact derivative
+``spittal_osc_compact``, the function of 1.1 at 1.0625 GHz with two of the
+codec's flop arrays in SRAM macros, on a smaller outline. Each level has a
+release run, a ``make signoff`` on a fresh clone, and every run named here is
+listed in ``runs/README.rst``.
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+Release 1.3 is the derivative ``spittal_osc_compact``: the function of release
+1.1 exactly, ``STRESS_SAT`` included, at the slice's own 941.18 ps, with the
+encoder's segment delay and the decoder's stress FIFO each in three
+``fakeram_32x46`` macros of the kit instead of flop arrays with wide read
+multiplexers, on a die of 217.134 x 146.07 um (31,717 um2) against 1.0's
+35,452 um2. Its ports, and the edge and order of every pin, are those of
+release 1.0.Its RTL was frozen at commit 656376b, and its design files are those of
+commit 6d380e4, on which the release run s18 started.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL is release 1.1's with one more patch, ``compact/derivative.patch``
+  (commit 656376b, the RTL freeze): the new modules ``osc_seg_delay``,
+  ``osc_stress_fifo`` and the macro wrapper ``osc_sram_32x46``, the encoder
+  and decoder changed to use them, the macro's model for simulation, and a
+  unit test of each buffer against the 1.1 flop array with seven bad cases in
+  ``tests/cases``. The locked testbench passes unchanged on it.
+- A macro word holds two pixels, so one single-port access a cycle carries
+  a write and a read of one pixel a cycle. Each buffer writes a pair through
+  a staging register for the even pixel. The segment delay reads the next
+  word into a 128-bit ahead register, and the FIFO keeps its ports, counters,
+  reservation and 32 pixels ahead, with a read-ahead of four pixel slots
+  behind its head. The latency stays 12 cycles (``doc/spec.rst``, Compact
+  derivative).
+- The plan of the derivative is a section of ``doc/spec.rst``, and its review
+  is C1 to C8 of ``doc/design_review.rst``. The review came back before the
+  first layout run k1.
+- The flow's scripts serve the derivative through variables (``LEVEL_MACROS``,
+  the core size, pins scaled from 1.0's floorplan, a hold margin of 6 ps from
+  a correlation of the flow's extraction with sign-off's), listed in
+  ``tools/README.rst``. The shift constraints now derate every SRAM view, as
+  the func constraints do (8925c01), which leaves 1.0, the ECO and the grade
+  byte for byte as in s15 (run v2).
+- ``signoff/spittal_osc_compact.toml`` includes the derivative's locked
+  limits, sets the goal of a die of at most 31,900 um2 and holds 1.0's ports
+  and pin order by its ``[frozen]`` table.
+- The hand-off views are in ``build/spittal_osc_compact/handoff``, with the
+  same names as 1.0's. ``doc/integration.rst`` (Compact derivative) says what
+  differs for the chip.
+- ``make ci`` runs the derivative's function checks, unit tests and bad
+  cases, its flow through global placement with the equivalence proof and
+  the early checks beside the other levels (run i1, 22 minutes).
+
+Sign-off
+~~~~~~~~
+
+Run k2 was ``make compact-signoff SIGNOFF_ARGS=--record`` on 8925c01. It
+built the derivative from synthesis to GDS and gave SIGNOFF PASS for
+``signoff/spittal_osc_compact.toml`` (29 passed; not applicable: antenna,
+rebuilt, levels, faults, record), with setup +27.0 ps at SS, hold +3.97 ps at
+FF, a static drop of 1.69% and a die of 31,716.8 um2 against the goal of
+31,900 um2. Its project checks were cut short by a restart of the machine.
+Run k3 rebuilt the derivative on 6d380e4, whose design files are those of
+8925c01, with the same final slacks, and every project check passed on its
+final files: floorplan and scan rules at three stages, gated flops 99.6%,
+SLVT 7.1%, reset X at RTL and on the netlist, reset paths, the scan shift
+through all eight chains, the clock tree at SS (insertion 267.7 ps, skew
+51.0 ps) and FF, and the power ratios (5.4% idle, 53.5% at 60 Hz). The
+figures, the correlation that set the hold margin and the sign-off notes
+are in ``runs/13-compact.rst``.
+
+The notes of s7 (Release 1.0, Sign-off) hold for the derivative, with its
+own counts: the DRC deck drew 66 of the die's 330 windows, and 1,158 of
+48,559 compare points of the RTL check rest on random cycles.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The derivative's six macros have typical views only, like the nine of 1.0,
+  so its macro paths, macro power and IR drop are estimates.
+- Hold at the write buffer's pins is again the closest at FF: sign-off reads
+  up to 3 ps less there than the flow, and the last repair keeps 6 ps.
+- A bounded proof of the FIFO was run once outside the repository and is not
+  kept, so the FIFO rests on its unit test and the testbench.
+- The derivative has 63,682 cells as placed against the planned 50,000.
+- The open items of 1.0 and 1.1 hold for the derivative as well.
 
 Release 1.2: the 1,200 MHz grade
 --------------------------------
