@@ -40,6 +40,9 @@ s15    8c400df   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0    
 s15    8c400df   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``12-grade-1200.rst``
 s15    8c400df   sign-off, grade   +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``12-grade-1200.rst``
 s16    8c400df   release bars      +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``12-grade-1200.rst``
+k1     9444097   1.3, final        +22.8     0      +5.2 (FF)    0         0      -         -       ``13-compact.rst``
+k2     8925c01   sign-off, 1.3     +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
+k3     6d380e4   1.3, final        +22.8     0      +6.1 (FF)    0         0      10,917    63,682  ``13-compact.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -81,3 +84,12 @@ and the grade as g3, and gave SIGNOFF PASS for all three levels. It is the
 release run of 1.2. s16 is the release bars of the grade on the build of
 s15, and s17 the grade's project checks again on that build, after a fix of
 the floorplan check, which all passed. ``runs/layout_1200.png`` is the grade's picture.
+
+Runs k1 to k3 are the compact derivative, each timed by the flow's own
+extraction, and k2 also by the sign-off command, which gave SIGNOFF PASS
+for the derivative. c1 compared the two extractions on k1's final database
+and set the hold margin of k2 and k3. k3 ran every project check and the
+power runs on the derivative, v2 rebuilt 1.0, the ECO and the grade byte for
+byte as in s15 after the derivative's changes to shared scripts, and i1 is
+``.ci/run`` on a clean clone (``13-compact.rst``). ``runs/layout_compact.png``
+is the derivative's picture, from k3.
