@@ -449,7 +449,8 @@ carried into the specification.
        with both ratios.
      - Power runs of the derivative at the three loads (``make
        compact-power``), macro group against 6 x 2.86 mW times the share
-       of access cycles.
+       of access cycles: run k3 read 43.86, 35.82 and 27.66 mW of macros
+       against the plan's 44.1, 35.9 and 27.7 mW.
    * - C2
      - At the new total, about 72 mW with the macros' own power, the drop
        scaled from 1.1's 1.54% would read about 2.05% on a die of 215.5 um,
@@ -460,7 +461,8 @@ carried into the specification.
      - The die is at least 216.0 um wide, so each rail keeps 27 bumps. The
        plan states the drop at the new total and the feed points a rail.
      - The floorplan stage's die (217.134 um) and bump count, and sign-off's
-       IR check on the derivative.
+       IR check on the derivative: 1.69% on VDD and 1.32% on VSS at
+       74.23 mW in run k2.
    * - C3
      - A 31,900 um2 die holds at most 10,377 um2 of cells after scan at 53%,
        3% above the estimate, and the plan did not state the bound.
@@ -516,4 +518,6 @@ carried into the specification.
        three macros, and the clock tree stage reports each macro's arrival
        against the mean.
      - The clock tree stage's report of the six macro clock pins, and
-       sign-off's hold check at FF.
+       sign-off's hold check at FF. In runs k1 to k3 the pins came 10.6 to
+       22.2 ps before the register mean, not after it, and sign-off read
+       +3.97 ps of hold at FF (k2).
