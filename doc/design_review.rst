@@ -519,5 +519,7 @@ carried into the specification.
        against the mean.
      - The clock tree stage's report of the six macro clock pins, and
        sign-off's hold check at FF. In runs k1 to k3 the pins came 10.6 to
-       22.2 ps before the register mean, not after it, and sign-off read
+       22.2 ps before the register mean at the clock tree stage and 10.1
+       to 20.0 ps before it after routing (SS and FF), not after it, and
+       sign-off read
        +3.97 ps of hold at FF (k2).
