@@ -31,6 +31,10 @@ k3     6d380e4   the derivative's flow, project checks, power runs
 v2     8925c01   clean clone: 1.0, the ECO and the grade rebuilt,
                  compared by SHA-256 with the release run s15
 i1     6d380e4   ``.ci/run`` on a clean clone with an empty HOME
+b1     e4af354   the sign-off command's release bars on the derivative
+                 on the build of k3, beside s18
+c2     e4af354   correlation as c1 on k3's final database, with b1's
+                 extraction
 s18    6d380e4   release run: ``make -j3 signoff`` of all four levels
                  on a clean clone
 =====  ========  ======================================================
@@ -140,7 +144,21 @@ The worst, +3.04 ps, is ``u_enc.u_wrbuf.u_mem/wd_in[82]``, the write buffer
 again. Setup slack by sign-off differs by a median of -6.46 ps and at most
 +4.40 ps. ``flow/correlation.py`` sets the margin to the ceiling of the
 largest loss plus 2 ps for endpoints outside the sample, at least 5: 6 ps,
-which ``compact/settings.mk`` holds from k2 on. The same comparison on the
+which ``compact/settings.mk`` holds from k2 on. Run c2 repeated the
+comparison on the final database of k3, built with that margin, against the
+extraction of the sign-off run b1 on it (its parasitics check had passed):
+
+=====  =======  =======  ======  =======  ======  ======
+Run    min      p5       median  p95      max     worse
+=====  =======  =======  ======  =======  ======  ======
+c1     -1.77    -0.10    +0.62   +2.17    +3.04   279
+c2     -0.88    -0.10    +0.65   +2.30    +3.04   275
+=====  =======  =======  ======  =======  ======  ======
+
+The flow's hold slack of those endpoints runs from 6.09 to 9.78 ps in k3,
+the worst is the same write buffer pin, and the margin it gives is again
+6 ps. Setup by sign-off differs by a median of -6.46 ps and at most +4.40 ps
+(``u_aging.aging_gain[42]``). The same comparison on the
 grade's final database of s15 gives +3.42 ps at most and so 6 ps too; the
 grade keeps its 10 ps. The script was seen to fail on a slack file with an
 unparsed line.
@@ -282,6 +300,14 @@ What failed and why
   6 ps from c1 gave +3.97 ps in k2.
 - The interrupted project checks of k2 (a restart of the machine) were run
   again as k3.
+- The release bars b1 on the build of k3 did not finish. In the first
+  start the frozen check failed to run, because its start, 1.0's final DEF,
+  was not in that build: the derivative's sign-off targets did not name it,
+  and e4af354 has them build 1.0's final stage first. The kernel stopped
+  that start and the two after it for want of memory beside the release run
+  s18, after 10, 3 and 14 checks had passed and no other had failed, as the
+  Makefile warns of two sign-off runs at once. The release run was not
+  touched.
 
 Picture
 -------
