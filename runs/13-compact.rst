@@ -31,9 +31,9 @@ k3     6d380e4   the derivative's flow, project checks, power runs
 v2     8925c01   clean clone: 1.0, the ECO and the grade rebuilt,
                  compared by SHA-256 with the release run s15
 i1     6d380e4   ``.ci/run`` on a clean clone with an empty HOME
-b1     e4af354   the sign-off command's release bars on the derivative
+b1     (work)    the sign-off command's release bars on the derivative
                  on the build of k3, beside s18
-c2     e4af354   correlation as c1 on k3's final database, with b1's
+c2     (work)    correlation as c1 on k3's final database, with b1's
                  extraction
 s18    6d380e4   release run: ``make -j3 signoff`` of all four levels
                  on a clean clone
