@@ -21,7 +21,10 @@ encoder's segment delay and the decoder's stress FIFO each in three
 multiplexers, on a die of 217.134 x 146.07 um (31,717 um2) against 1.0's
 35,452 um2. Its ports, and the edge and order of every pin, are those of
 release 1.0.Its RTL was frozen at commit 656376b, and its design files are those of
-commit 6d380e4, on which the release run s18 started.
+commit 6d380e4, on which ``make signoff`` ran from a fresh clone as run s18
+and rebuilt and signed off all four levels. The later commits add run
+records, documents, and a prerequisite that has the derivative's sign-off
+targets build 1.0's final layout first when they run alone (e4af354).
 
 What changed
 ~~~~~~~~~~~~
@@ -61,20 +64,41 @@ What changed
 Sign-off
 ~~~~~~~~
 
-Run k2 was ``make compact-signoff SIGNOFF_ARGS=--record`` on 8925c01. It
-built the derivative from synthesis to GDS and gave SIGNOFF PASS for
-``signoff/spittal_osc_compact.toml`` (29 passed; not applicable: antenna,
-rebuilt, levels, faults, record), with setup +27.0 ps at SS, hold +3.97 ps at
-FF, a static drop of 1.69% and a die of 31,716.8 um2 against the goal of
-31,900 um2. Its project checks were cut short by a restart of the machine.
-Run k3 rebuilt the derivative on 6d380e4, whose design files are those of
-8925c01, with the same final slacks, and every project check passed on its
-final files: floorplan and scan rules at three stages, gated flops 99.6%,
-SLVT 7.1%, reset X at RTL and on the netlist, reset paths, the scan shift
-through all eight chains, the clock tree at SS (insertion 267.7 ps, skew
-51.0 ps) and FF, and the power ratios (5.4% idle, 53.5% at 60 Hz). The
-figures, the correlation that set the hold margin and the sign-off notes
-are in ``runs/13-compact.rst``.
+Run s18 was ``make -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+6d380e4, with ``build/`` a link to an empty cache folder and the lock beside
+the checkout, in 288 minutes. It rebuilt 1.0 and the ECO, whose final DEF
+and GDS equal those of s15, the grade with the figures of s15, and the
+derivative, whose netlists, layout and views equal those of run k3 by
+SHA-256. The sign-off command gave SIGNOFF PASS for each configuration:
+
+=====================================  ======
+Configuration                          Passed
+=====================================  ======
+``signoff/spittal_osc.toml``           28
+``signoff/spittal_osc_eco.toml``       29
+``signoff/spittal_osc_1200.toml``      29
+``signoff/spittal_osc_compact.toml``   29
+=====================================  ======
+
+All 46 project checks of the four levels passed, the grade's floorplan
+check at all three stages included, so the fix of c6ec141 has now had a
+full sign-off run. On the derivative: floorplan and scan rules at three
+stages, gated flops 99.6%, SLVT 7.1%, reset X at RTL and on the netlist,
+reset paths, the scan shift through all eight chains, the clock tree at SS
+(insertion 267.7 ps, skew 51.0 ps) and FF, and the power ratios (5.4% idle,
+53.5% at 60 Hz). The sign-off command read setup +27.0 ps at SS, hold
++3.97 ps at FF, a static drop of 1.69% at 74.2 mW and a die of 31,716.8 um2
+against the goal of 31,900 um2. The ``runs/signoff.csv`` that s18 wrote
+equals the committed one, whose derivative rows run k2 on 8925c01 had
+written. The figures, the correlation that set the hold margin and the
+sign-off notes are in ``runs/13-compact.rst``.
+
+The release bars of the derivative (run b1) ran on the build of k3, whose
+files equal those of s18, beside the release run, and did not finish: the
+kernel stopped them three times for want of memory. The checks that
+finished in each start passed or, in the first start only, failed to run
+for want of 1.0's final DEF (fixed in e4af354), and the last start was
+stopped before the end of the session's time.
 
 The notes of s7 (Release 1.0, Sign-off) hold for the derivative, with its
 own counts: the DRC deck drew 66 of the die's 330 windows, and 1,158 of
@@ -83,6 +107,11 @@ own counts: the DRC deck drew 66 of the die's 330 windows, and 1,158 of
 What stays open
 ~~~~~~~~~~~~~~~
 
+- The release bars of the derivative have not completed (run b1).
+- The locked testbench never makes a segment delay write wait behind a read
+  (the pending register of ``osc_seg_delay``, lines 72, 86 and 87, is not
+  covered in s18). The unit test drives the case and its bad cases fail it,
+  but a fault there would pass the locked bench.
 - The derivative's six macros have typical views only, like the nine of 1.0,
   so its macro paths, macro power and IR drop are estimates.
 - Hold at the write buffer's pins is again the closest at FF: sign-off reads

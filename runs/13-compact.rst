@@ -247,19 +247,82 @@ the sign-off command's early checks. Nothing moved out of CI.
 Release run
 -----------
 
-Run s18 is ``make -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+Run s18 was ``make -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of
 6d380e4 in ``/work`` beside the lock, with ``build/`` a link to an empty
-cache folder, started at 12:09 UTC. It rebuilds and signs off 1.0, the
-ECO, the grade and last the derivative. Its result is not yet in this
-record.
+cache folder, from 12:09 to 16:58 UTC (288 minutes, ``wall 17290.13 s``,
+exit 0), with CI (i1), k3, c2 and the release bars b1 beside it for parts of
+that time. It rebuilt 1.0 and the ECO, whose final DEF and GDS and 1.0's
+synthesized netlist equal the hashes that ``12-grade-1200.rst`` gives for
+s15, then the grade, with the figures of s15, and last the derivative,
+whose synthesized netlist and final DEF, GDS, Verilog, LEF, SPEF, SDC and
+Liberty files equal those of k3 by SHA-256 (12 of 12). The verdicts::
 
+    SIGNOFF PASS spittal_osc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+All 46 project checks of the four levels passed, and the
+``runs/signoff.csv`` that the run wrote equals the committed one, so every
+recorded figure, the derivative's from k2 included, came out the same. The
+derivative's project checks in s18 gave the lines of k3 above, word for
+word. Its figures from the sign-off command's report:
+
+====================================  ============  ============
+Figure                                1.0 (s18)     Derivative
+====================================  ============  ============
+Setup slack, SS                       +22.0 ps      +27.0 ps
+Hold slack, FF                        +3.2 ps       +3.97 ps
+Mean core clock arrival, SS           269.6 ps      248.9 ps
+Port registers from the mean, SS      25.5 ps       20.4 ps
+Static IR drop, worst rail            1.54%         1.69%
+Power in the IR check                 60.9 mW       74.2 mW
+Macro power in the IR check           39.4 mW       53.3 mW
+Cell area                             13,417 um2    10,917 um2
+Cells as placed                       72,218        63,682
+Wire length                           519,066 um    431,210 um
+Line and branch coverage              98.5, 96.9%   98.4, 96.5%
+Mutants caught (all, control)         100, 100%     96.7, 100%
+====================================  ============  ============
+
+The one mutant of the derivative's draw that the bench leaves alive,
+number 16, sets bit 1 of the saturation count's running clock-gate enable
+in ``osc_sat_count``: it is the release 1.1 change's mutant 14 again, which
+``make eco-mutant-proof`` proves changes no output. The draw of 30 put four
+mutants in the new modules (one in ``osc_seg_delay``, two in
+``osc_stress_fifo``, one in ``osc_sram_32x46``), and the bench caught all
+four. Coverage shows one weakness of the locked bench on the new RTL: it
+never makes a segment delay write wait behind a read
+(``osc_seg_delay.sv`` lines 72, 86 and 87, the pending register, are not
+covered). The unit test drives that case, and its bad cases
+``bad_seg_delay_write_lost`` and ``bad_seg_delay_pending_from_s2`` fail it,
+but the locked bench would not catch a fault there.
+
+SHA-256 of the main files of s18, so that later runs can be compared::
+
+    fc8a8f657279ea06...  spittal_osc/synth/synth.v
+    bb15218a418c9566...  spittal_osc/final/final.def
+    acf8c507a07756bb...  spittal_osc/final/final.gds
+    58ba58b65f2cc965...  spittal_osc/final/final.slow.lib
+    0974d071b9ada808...  spittal_osc_eco/synth/synth.v
+    a962bf9b46478bd4...  spittal_osc_eco/final/final.def
+    a6d5006d568e64df...  spittal_osc_eco/final/final.gds
+    c3f022b7e0118b28...  spittal_osc_eco/final/final.slow.lib
+    c9c1b8048bfaa0a3...  spittal_osc_1200/synth/synth.v
+    6b5e657c0684e3f8...  spittal_osc_1200/final/final.def
+    71965e2c6c72432e...  spittal_osc_1200/final/final.gds
+    49d48bab829d2c12...  spittal_osc_1200/final/final.slow.lib
+    f237c91d9f31cbf8...  spittal_osc_compact/synth/synth.v
+    de21d049c9f736c1...  spittal_osc_compact/final/final.def
+    6b01538bbb0d2622...  spittal_osc_compact/final/final.gds
+    8c0e6f2184983496...  spittal_osc_compact/final/final.slow.lib
 
 Before and after
 ----------------
 
 Release 1.1's figures are those of its release run s12 (cells as placed,
 area, slacks, clock, SLVT, drop) and of its power run; the derivative's are
-those of k2 and k3.
+those of the release run s18, which equal k2's and k3's.
 
 =====================================  ==============  ==============
 Figure                                 1.1 (s12)       Derivative
@@ -307,7 +370,8 @@ What failed and why
   that start and the two after it for want of memory beside the release run
   s18, after 10, 3 and 14 checks had passed and no other had failed, as the
   Makefile warns of two sign-off runs at once. The release run was not
-  touched.
+  touched. A fourth start with three cores (``-j 3``) ran from 15:59 beside
+  the last part of s18 and BARS4.
 
 Picture
 -------

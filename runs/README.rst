@@ -43,6 +43,10 @@ s16    8c400df   release bars      +21.1     0      +7.5 (FF)    0         0    
 k1     9444097   1.3, final        +22.8     0      +5.2 (FF)    0         0      -         -       ``13-compact.rst``
 k2     8925c01   sign-off, 1.3     +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
 k3     6d380e4   1.3, final        +22.8     0      +6.1 (FF)    0         0      10,917    63,682  ``13-compact.rst``
+s18    6d380e4   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0      13,417    72,218  ``13-compact.rst``
+s18    6d380e4   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``13-compact.rst``
+s18    6d380e4   sign-off, grade   +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``13-compact.rst``
+s18    6d380e4   sign-off, 1.3     +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -91,5 +95,9 @@ for the derivative. c1 compared the two extractions on k1's final database
 and set the hold margin of k2 and k3. k3 ran every project check and the
 power runs on the derivative, v2 rebuilt 1.0, the ECO and the grade byte for
 byte as in s15 after the derivative's changes to shared scripts, and i1 is
-``.ci/run`` on a clean clone (``13-compact.rst``). ``runs/layout_compact.png``
-is the derivative's picture, from k3.
+``.ci/run`` on a clean clone (``13-compact.rst``). s18 is ``make signoff``
+on a fresh clone of 6d380e4: it rebuilt all four levels, the derivative
+byte for byte as k3, and gave SIGNOFF PASS for each with every project check
+passing. It is the release run of 1.3. b1, the derivative's release bars on
+the build of k3 beside s18, did not finish. ``runs/layout_compact.png`` is
+the derivative's picture, from k3, whose files s18 repeated.
