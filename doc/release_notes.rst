@@ -94,11 +94,10 @@ written. The figures, the correlation that set the hold margin and the
 sign-off notes are in ``runs/13-compact.rst``.
 
 The release bars of the derivative (run b1) ran on the build of k3, whose
-files equal those of s18, beside the release run, and did not finish: the
-kernel stopped them three times for want of memory. The checks that
-finished in each start passed or, in the first start only, failed to run
-for want of 1.0's final DEF (fixed in e4af354), and the last start was
-stopped before the end of the session's time.
+files equal those of s18. Beside the release run the kernel stopped them
+three times for want of memory, and a slow fourth start was stopped with 16 passed. The
+fifth, alone on the machine, gave SIGNOFF PASS with every release bar and
+the record check.
 
 The notes of s7 (Release 1.0, Sign-off) hold for the derivative, with its
 own counts: the DRC deck drew 66 of the die's 330 windows, and 1,158 of
@@ -107,7 +106,6 @@ own counts: the DRC deck drew 66 of the die's 330 windows, and 1,158 of
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The release bars of the derivative have not completed (run b1).
 - The locked testbench never makes a segment delay write wait behind a read
   (the pending register of ``osc_seg_delay``, lines 72, 86 and 87, is not
   covered in s18). The unit test drives the case and its bad cases fail it,

@@ -298,6 +298,17 @@ covered). The unit test drives that case, and its bad cases
 ``bad_seg_delay_write_lost`` and ``bad_seg_delay_pending_from_s2`` fail it,
 but the locked bench would not catch a fault there.
 
+Release bars b1
+---------------
+
+The fifth start of b1, ``signoff run signoff/spittal_osc_compact.toml
+--release`` on the build of k3, whose files equal those of s18 by SHA-256,
+with the checkout holding the ``runs/signoff.csv`` whose derivative rows k2
+recorded and s18 rewrote unchanged, ran from 16:59 (``wall 2780.29 s``)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spittal_osc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 SHA-256 of the main files of s18, so that later runs can be compared::
 
     fc8a8f657279ea06...  spittal_osc/synth/synth.v
@@ -371,7 +382,9 @@ What failed and why
   s18, after 10, 3 and 14 checks had passed and no other had failed, as the
   Makefile warns of two sign-off runs at once. The release run was not
   touched. A fourth start with three cores (``-j 3``) ran from 15:59 beside
-  the last part of s18 and BARS4.
+  the last part of s18 and was stopped at 16:59 with 16 checks passed, too
+  slow to end in time. A fifth start with every core, alone on the machine,
+  ran from 16:59 and passed (below).
 
 Picture
 -------

@@ -99,5 +99,6 @@ byte as in s15 after the derivative's changes to shared scripts, and i1 is
 on a fresh clone of 6d380e4: it rebuilt all four levels, the derivative
 byte for byte as k3, and gave SIGNOFF PASS for each with every project check
 passing. It is the release run of 1.3. b1, the derivative's release bars on
-the build of k3 beside s18, did not finish. ``runs/layout_compact.png`` is
+the build of k3, whose files equal those of s18, passed in its fifth
+start. ``runs/layout_compact.png`` is
 the derivative's picture, from k3, whose files s18 repeated.
