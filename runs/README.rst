@@ -47,6 +47,7 @@ s18    6d380e4   sign-off, 1.0     +22.0     0      +3.2 (FF)    0         0    
 s18    6d380e4   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0      13,499    72,945  ``13-compact.rst``
 s18    6d380e4   sign-off, grade   +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``13-compact.rst``
 s18    6d380e4   sign-off, 1.3     +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
+b1     (work)    release bars      +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
