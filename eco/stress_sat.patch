@@ -481,7 +481,7 @@ diff -ruN a/rtl/spittal_osc.sv b/rtl/spittal_osc.sv
    logic [63:0]               aging_gain;
    logic [71:0]               plane_gain;
    logic [55:0]               plane_offset;
-@@ -232,7 +234,8 @@
+@@ -245,7 +247,8 @@
      .ev_underflow (ev_underflow),
      .frame_start  (frame_start),
      .in_valid     (in_valid),
@@ -491,12 +491,12 @@ diff -ruN a/rtl/spittal_osc.sv b/rtl/spittal_osc.sv
    );
  
    osc_stress_enc u_enc (
-@@ -245,11 +248,13 @@
+@@ -258,11 +261,13 @@
      .frame_lines (frame_lines),
      .in_valid    (in_valid),
      .in_stress   (in_stress),
 +    .in_sat      (in_sat),
-     .str_wr_valid(str_wr_valid),
+     .str_wr_valid(wr_valid),
      .str_wr_data (str_wr_data),
      .str_wr_ready(str_wr_ready),
      .dec_stopped (dec_stopped),
@@ -506,7 +506,7 @@ diff -ruN a/rtl/spittal_osc.sv b/rtl/spittal_osc.sv
    );
  
    // GAIN AND OFFSET
-@@ -342,6 +347,7 @@
+@@ -355,6 +360,7 @@
      .dec_hdr_parity(dec_hdr_parity),
      .dec_stopped   (dec_stopped),
      .frame_count   (frame_count),

@@ -454,6 +454,23 @@ module osc_stress_enc (
     end
   end
 
+  // DELAY OVERRUN
+  // Entries enter the segment delay as they come, and the emitters pause at
+  // each line end to flush. An entry that would replace one the emitters have
+  // not read abandons the stream, since nothing can hold the entries back.
+  logic [6:0] delay_count;             // entries written and not yet read
+  logic       overrun_now;
+
+  assign overrun_now = s2_valid && !read_go && delay_count == 7'd64;
+
+  always_ff @(posedge clk_unit) begin
+    if (!rst_n || clear) begin
+      delay_count <= 7'd0;
+    end else begin
+      delay_count <= delay_count + 7'(s2_valid) - 7'(read_go);
+    end
+  end
+
   // ABORT
   // A decoder stopped on a header error never sends the entries still owed to
   // the encoder, so the frame's stream is abandoned as on an overflow.
@@ -466,8 +483,8 @@ module osc_stress_enc (
       abort <= 1'b0;
       clear <= 1'b0;
     end else begin
-      abort <= (overflow_now || stop_now) && !clear;
-      clear <= (overflow_now || stop_now) && !clear;
+      abort <= (overflow_now || overrun_now || stop_now) && !clear;
+      clear <= (overflow_now || overrun_now || stop_now) && !clear;
     end
   end
 

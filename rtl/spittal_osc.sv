@@ -129,6 +129,11 @@ module spittal_osc #(
   logic [71:0]               plane_gain;
   logic [55:0]               plane_offset;
 
+  // port handshakes before the reset gate
+  logic                      rd_ready;
+  logic                      wr_valid;
+  logic                      node_ready;
+
   assign scan_out = 8'd0;
 
   // RESET SYNCHRONIZERS
@@ -145,6 +150,14 @@ module spittal_osc #(
     .test_mode(test_mode),
     .rst_n_out(fab_rst_n_sync)
   );
+
+  // MEMORY PORT RESET GATE
+  // The registers behind these ports take their reset one edge after the
+  // synchronized reset falls, so the reset itself holds the handshakes low
+  // from that edge and no word is taken or given while the core is in reset.
+  assign str_rd_ready = rd_ready && rst_n;
+  assign str_wr_valid = wr_valid && rst_n;
+  assign node_rd_ready = node_ready && rst_n;
 
   // PIXEL INPUT AND ZONE STATISTICS
   osc_pix_in u_pix_in (
@@ -196,7 +209,7 @@ module spittal_osc #(
     .test_mode   (test_mode),
     .str_rd_valid(str_rd_valid),
     .str_rd_data (str_rd_data),
-    .str_rd_ready(str_rd_ready),
+    .str_rd_ready(rd_ready),
     .dec_en      (dec_en),
     .frame_lines (frame_lines),
     .restart     (dec_restart),
@@ -245,7 +258,7 @@ module spittal_osc #(
     .frame_lines (frame_lines),
     .in_valid    (in_valid),
     .in_stress   (in_stress),
-    .str_wr_valid(str_wr_valid),
+    .str_wr_valid(wr_valid),
     .str_wr_data (str_wr_data),
     .str_wr_ready(str_wr_ready),
     .dec_stopped (dec_stopped),
@@ -281,7 +294,7 @@ module spittal_osc #(
     .s0_y         (s0_y),
     .node_rd_valid(node_rd_valid),
     .node_rd_data (node_rd_data),
-    .node_rd_ready(node_rd_ready),
+    .node_rd_ready(node_ready),
     .ev_node_late (ev_node_late),
     .plane_gain   (plane_gain),
     .plane_offset (plane_offset)
