@@ -309,8 +309,9 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 estimate_parasitics -placement
 
-# The hold margin covers the 4 to 6 ps by which flat timing at the top reads
-# hold worse than the block alone. Ends that meet it get no padding.
+# Sign-off's extraction read fast-corner hold up to 3.1 ps worse than this
+# flow's own on the first routed layout, so the repair aims 5 ps above zero.
+# Ends that meet it get no padding.
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 optimize_mirroring
