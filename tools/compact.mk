@@ -75,6 +75,12 @@ compact-equivalence: compact-inputs
 compact-function: compact-inputs
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/compact_function
 
+# The port fault runs on the derivative's sources, with its own memory model.
+.PHONY: compact-fault-bench
+
+compact-fault-bench: compact-inputs
+	$(MAKE) fault-bench FAULT_DIR=build/fault_bench_compact FAULT_RTL_DIR=$(COMPACT_SRC)/rtl LEVEL_MACRO_MODELS=$(COMPACT_MODELS)
+
 compact-coverage: compact-inputs
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/compact_mutants
 
@@ -182,7 +188,7 @@ compact-correlation: compact-inputs
 # flow through global placement with the equivalence proof of that netlist
 # and the sign-off command's early checks.
 ci-compact: compact-inputs
-	$(MAKE) compact-function compact-unit compact-unit-bad
+	$(MAKE) compact-function compact-unit compact-unit-bad compact-fault-bench
 	$(MAKE) global_place equivalence signoff-early $(COMPACT_ARGS)
 
 # PICTURE

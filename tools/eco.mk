@@ -236,6 +236,12 @@ eco-mutant-proof-bad: $(ECO_SRC)/patched
 eco-function: $(ECO_SRC)/patched
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench,coverage --out build/signoff/eco_function
 
+# The port fault runs on the patched sources.
+.PHONY: eco-fault-bench
+
+eco-fault-bench: $(ECO_SRC)/patched
+	$(MAKE) fault-bench FAULT_DIR=build/fault_bench_eco FAULT_RTL_DIR=$(ECO_SRC)/rtl
+
 # DRC WINDOWS
 
 # The sign-off DRC draws a fifth of the die's windows at random, and --seed

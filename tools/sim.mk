@@ -63,3 +63,69 @@ endef
 bench-bad:
 	$(call bench_miss,bad_abort_encoder,header_abort,taken after the write stream was abandoned)
 	$(call bench_miss,bad_restart_debt,owed_restart,pix_out_data.*pixel 0 of line 0)
+
+# PORT FAULT BENCH
+# The fault runs build against the RTL in FAULT_RTL_DIR, so another tree can be checked with the same bench.
+FAULT_DIR ?= build/fault_bench
+FAULT_TOP := spittal_osc_fault_tb
+FAULT_TESTS ?= line_debt short_blank reset_ports
+# The write credit is not kept on raw lines (README, open items), so these two
+# runs fail on the design as it stands and stay out of the passing set.
+FAULT_OPEN_TESTS := credit_seven credit_raw
+FAULT_RTL_DIR ?= rtl
+FAULT_RTL ?= $(sort $(wildcard $(FAULT_RTL_DIR)/*.sv))
+FAULT_FILES := $(BENCH_MODEL) tb/osc_tb_patterns_pkg.sv tests/bench/spittal_osc_fault_tb.sv
+FAULT_INCLUDES := tests/bench/dma_rule_runs.svh
+
+VERILATOR_FAULT := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+                   --output-split-cfuncs 1000 --output-groups $(BENCH_THREADS) -j $(BENCH_THREADS) \
+                   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itests/bench --top-module $(FAULT_TOP)
+
+.PHONY: fault-bench fault-bench-build fault-bench-bad
+
+$(FAULT_DIR)/obj/V$(FAULT_TOP): $(FAULT_FILES) $(FAULT_INCLUDES) $(BENCH_MACROS) $(FAULT_RTL)
+	mkdir -p $(FAULT_DIR)
+	$(VERILATOR_FAULT) --Mdir $(FAULT_DIR)/obj $(BENCH_MACROS) $(FAULT_RTL) $(FAULT_FILES) \
+	  > $(FAULT_DIR)/build.log 2>&1 || (tail -40 $(FAULT_DIR)/build.log; exit 1)
+
+fault-bench-build: $(FAULT_DIR)/obj/V$(FAULT_TOP)
+
+# Each run must end with BENCH PASS as its last line
+fault-bench: fault-bench-build
+	@status=0; \
+	for test in $(FAULT_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(FAULT_DIR)/obj/V$(FAULT_TOP) +test=$$test +period_ns=$(PERIOD_NS) > $(FAULT_DIR)/$$test.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(FAULT_DIR)/$$test.log | tail -n 1); \
+	  printf '%-14s %6.1f s  %s\n' $$test $$(awk "BEGIN {print $$end - $$start}") "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(FAULT_DIR)/$$test.log; then status=1; fi; \
+	done; \
+	exit $$status
+
+# FAULT BENCH ON BAD RTL
+# As bench_miss, with a patch tests/cases/bad_fault_*.patch that undoes one mend of the port faults.
+FAULT_BAD_DIR ?= build/fault_bench_bad
+
+define fault_miss
+	@rm -rf $(FAULT_BAD_DIR)/$(1) && mkdir -p $(FAULT_BAD_DIR)/$(1) && cp -r rtl $(FAULT_BAD_DIR)/$(1)/rtl
+	@patch -s -p1 -d $(FAULT_BAD_DIR)/$(1) < tests/cases/$(1).patch
+	@$(MAKE) -s fault-bench-build FAULT_DIR=$(FAULT_BAD_DIR)/$(1) FAULT_RTL_DIR=$(FAULT_BAD_DIR)/$(1)/rtl
+	@log=$(FAULT_BAD_DIR)/$(1)/$(2).log; \
+	$(FAULT_BAD_DIR)/$(1)/obj/V$(FAULT_TOP) +test=$(2) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if ! grep -q 'BENCH FAIL' $$log; then echo "$(1): run $(2) passed a bad input"; exit 1; fi; \
+	if ! grep -q '$(3)' $$log; then echo "$(1): run $(2) failed for another reason"; grep -m 5 ERROR $$log; exit 1; fi; \
+	echo "$(1): run $(2) failed as it should:"; grep -m 3 '$(3)' $$log
+endef
+
+fault-bench-bad:
+	$(call fault_miss,bad_fault_overrun_ignored,short_blank,words wrong)
+	$(call fault_miss,bad_fault_overrun_ignored,line_debt,words wrong)
+	$(call fault_miss,bad_fault_port_reset_gate,reset_ports,transfer at E3)
+
+# Runs the two credit runs, which are expected to fail until the drain is mended.
+.PHONY: fault-bench-open
+
+fault-bench-open:
+	$(MAKE) fault-bench FAULT_TESTS="$(FAULT_OPEN_TESTS)"
