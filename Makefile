@@ -1,4 +1,4 @@
-.PHONY: all ci ci-function ci-layout ci-checks ci-eco ci-eco-grade ci-compact signoff
+.PHONY: all ci ci-function ci-layout ci-checks ci-faults ci-eco ci-eco-grade ci-compact signoff
 
 all: handoff eco-handoff grade-handoff compact-handoff
 
@@ -16,6 +16,8 @@ include tools/compact.mk
 # Sign-off's function checks, the flow through global placement with its own
 # stops, equivalence of that netlist with the RTL, sign-off's early checks on
 # the placed DEF, and the floorplan, scan and reset rules with their bad cases.
+# The port fault runs of tests/bench check each level's sources with their
+# bad cases; the two credit runs that fail stay out (make fault-bench-open).
 # The function checks of both releases and the 1,200 MHz grade share nothing
 # with the layout part and run beside it. The grade waits for the ECO's part,
 # which makes the patched sources that both read.
@@ -25,7 +27,7 @@ include tools/compact.mk
 # patched tree.
 ci:
 	$(MAKE) floorplan compact-src
-	$(MAKE) -j4 ci-function ci-layout ci-eco-grade ci-compact
+	$(MAKE) -j4 ci-function ci-layout ci-eco-grade ci-compact ci-faults
 
 ci-eco-grade:
 	$(MAKE) ci-eco
@@ -39,11 +41,14 @@ ci-function:
 
 ci-checks: check-floorplan check-gated check-vt check-reset-x check-reset-paths check-bad
 
+ci-faults:
+	$(MAKE) -j1 fault-bench fault-bench-bad
+
 # The release 1.1 change: sign-off's function checks on the patched RTL and
 # testbench, the unit test of the count and the proof of mutant 14, each
 # with its bad case.
 ci-eco:
-	$(MAKE) -j1 eco-function eco-unit eco-unit-bad eco-mutant-proof eco-mutant-proof-bad
+	$(MAKE) -j1 eco-function eco-unit eco-unit-bad eco-mutant-proof eco-mutant-proof-bad eco-fault-bench
 
 # SIGN-OFF
 
