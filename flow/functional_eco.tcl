@@ -57,6 +57,14 @@ open_edits
 set changed_nets [take_netlist $build/netlist/target.v]
 puts $report "netlist_change nets_changed $changed_nets"
 
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc distance {a b} {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
 # PORT BUFFERS
 
 # The change may tie new gates to an input port's own net. Every input port
@@ -85,13 +93,53 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "port_loads_moved_behind_buffers $moved_loads"
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+# RELEASED DRIVERS
+
+# The change ties many new gates to nets of released registers and repair
+# buffers: weight2[5] went from 6 loads to 22, and a released inverter from
+# 15 to 25, which cost 68 ps on the released multiply paths that no repair
+# could take back, since released cells keep their size. Where a released
+# driver gains four or more new loads, they move behind a new buffer at their
+# centre, so the released net keeps its released load.
+set isolated_nets 0
+set isolated_loads 0
+set load_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } { continue }
+  set driver_inst [$driver getInst]
+  if { ![dict exists $start [$driver_inst getName]] } { continue }
+  if { [string match ICG* [[$driver_inst getMaster] getName]] } { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    if { ![dict exists $start [[$iterm getInst] getName]] } { lappend loads $iterm }
+  }
+  if { [llength $loads] < 4 } { continue }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "eco_load_buffer_$isolated_nets"
+  set buffer [odb::dbInst_create $block $load_buffer $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  $buffer setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+  $buffer setPlacementStatus PLACED
+  incr isolated_nets
+  incr isolated_loads [llength $loads]
 }
-proc distance {a b} {
-  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
-}
+puts $report "released_nets_buffered $isolated_nets loads $isolated_loads"
+
 
 # NEW CLOCK GATES
 

@@ -127,48 +127,51 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "new flops and clock gates of the saturation count join the tree, and gates of the cones that the change rebuilds are removed"
 except = [
   "u_enc.s0_sat*", "u_enc.u_sat_count.*", "u_upd.in_sat*",
-  "_069198_", "_069199_", "_069202_", "_070225_", "_070226_", "_070228_", "_070229_", "_070233_",
-  "_075688_", "_075747_", "_075757_", "_075821_", "_075822_", "_075823_", "_075824_", "_075825_",
-  "_075826_", "_075827_", "_075828_", "_075829_", "_075830_", "_075831_", "_075832_", "_075834_",
-  "_075835_", "_075836_", "_075837_", "_075838_", "_075839_", "_075841_", "_075843_", "_075845_",
-  "_075846_", "_075847_", "_075848_", "_075849_", "_075850_", "_075851_", "_075852_", "_075853_",
-  "_075854_", "_075856_", "_075857_", "_075858_", "_075859_", "_075860_", "_075861_", "_075862_",
-  "_075868_", "_075869_", "_075870_", "_075871_", "_075872_", "_075873_", "_075874_", "_075875_",
-  "_075877_", "_075878_", "_075879_", "_075880_", "_075883_", "_075884_", "_075885_", "_075886_",
-  "_075887_", "_075889_", "_075890_", "_075891_", "_075892_", "_075897_", "_075898_", "_075900_",
-  "_075901_", "_075908_", "_075910_", "_075911_", "_075916_", "_075917_", "_075918_", "_075919_",
-  "_075921_", "_075922_", "_075923_", "_075924_", "_075925_", "_075926_", "_075927_", "_075928_",
-  "_075929_", "_075930_", "_075931_", "_075932_", "_075933_", "_075934_", "_075935_", "_075938_",
-  "_075939_", "_075940_", "_075941_", "_075942_", "_075943_", "_075944_", "_075945_", "_075946_",
-  "_075947_", "_075948_", "_075949_", "_075951_", "_075953_", "_075954_", "_075955_", "_075956_",
-  "_075957_", "_075958_", "_075959_", "_076134_", "_076139_", "_076140_", "_076141_", "_076142_",
-  "_076143_", "_076146_", "_076147_", "_076148_", "_076149_", "_076150_", "_076151_", "_076153_",
-  "_076154_", "_076155_", "_076156_", "_076157_", "_076158_", "_076162_", "_076163_", "_076165_",
-  "_076166_", "_076167_", "_076170_", "_076171_", "_076172_", "_076173_", "_076174_", "_076175_",
-  "_076183_", "_076185_", "_076186_", "_076187_", "_076189_", "_076190_", "_076191_", "_076192_",
-  "_076195_", "_076196_", "_076197_", "_076203_", "_076204_", "_076206_", "_076208_", "_076210_",
-  "_076211_", "_076212_", "_076213_", "_076215_", "_076216_", "_076217_", "_076218_", "_076219_",
-  "_076220_", "_076221_", "_076222_", "_076223_", "_076224_", "_076225_", "_076226_", "_076228_",
-  "_076229_", "_076230_", "_076231_", "_076241_", "_076242_", "_076244_", "_076245_", "_076246_",
-  "_076247_", "_076248_", "_076249_", "_076250_", "_076251_", "_076252_", "_076253_", "_076259_",
-  "_076262_", "_076263_", "_076264_", "_076265_", "_076267_", "_076268_", "_076269_", "_076270_",
-  "_076271_", "_076272_", "_076276_", "_076277_", "_076278_", "_076279_", "_076280_", "_076281_",
-  "_076286_", "_076287_", "_076288_", "_076291_", "_076295_", "_076296_", "_076297_", "_076299_",
-  "_076304_", "_076305_", "_076306_", "_076307_", "_076309_", "_076310_", "_076313_", "_076314_",
-  "_076317_", "_076318_", "_076319_", "_076320_", "_076321_", "_076322_", "_076324_", "_076325_",
-  "_076326_", "_076327_", "_076328_", "_076336_", "_076337_", "_076338_", "_076339_", "_076340_",
-  "_076341_", "_076342_", "_076343_", "_076344_", "_082796_", "_082870_", "_082871_", "_082903_",
-  "_083007_", "_083008_", "_083026_", "_083027_", "_083028_", "_083029_", "_083030_", "_083031_",
-  "_083032_", "_083034_", "_083050_", "_083051_", "_083052_", "_083054_", "_083158_", "_083190_",
-  "_083223_", "_083225_", "_083226_", "_083227_", "_083228_", "_083229_", "_083230_", "_083231_",
-  "_083232_", "_083233_", "_083234_", "_083235_", "_083236_", "_083237_", "_083238_", "_083239_",
-  "_083240_", "_083241_", "_083256_", "_083257_", "_083306_", "_083321_", "_083322_", "_083323_",
-  "_083372_", "_093577_", "_093578_", "_093579_", "_093584_", "_093587_", "_093590_", "_093776_",
-  "_093777_", "_093778_", "_093779_", "_093780_", "_093781_", "_094196_", "_099713_", "_099715_",
-  "_099716_", "_099717_", "_099718_", "_099719_", "_099720_", "_099721_", "_099722_", "_099723_",
-  "_099735_", "_099736_", "_099739_", "_099774_", "_099780_", "_099781_", "_099783_", "_099795_",
-  "_099834_", "_099889_", "_099890_", "_099891_", "_099892_", "_099893_", "_099894_", "_099928_",
-  "_099929_", "_099930_", "_099931_", "_108239_", "_108276_", "rebuffer201",
+  "_068924_", "_068925_", "_069368_", "_069369_", "_069370_", "_069372_", "_069373_", "_069374_",
+  "_069406_", "_069407_", "_070271_", "_070272_", "_070518_", "_070519_", "_070520_", "_070521_",
+  "_070522_", "_070523_", "_070524_", "_070525_", "_070526_", "_070527_", "_070528_", "_070529_",
+  "_070530_", "_070531_", "_070532_", "_070533_", "_070534_", "_070535_", "_070536_", "_076181_",
+  "_076182_", "_076183_", "_076190_", "_076194_", "_076196_", "_076238_", "_076239_", "_076301_",
+  "_076302_", "_076303_", "_076305_", "_076306_", "_076307_", "_076309_", "_076310_", "_076311_",
+  "_076312_", "_076313_", "_076314_", "_076315_", "_076316_", "_076317_", "_076318_", "_076319_",
+  "_076320_", "_076324_", "_076325_", "_076326_", "_076327_", "_076329_", "_076330_", "_076331_",
+  "_076332_", "_076333_", "_076335_", "_076336_", "_076337_", "_076338_", "_076339_", "_076340_",
+  "_076341_", "_076342_", "_076343_", "_076344_", "_076345_", "_076346_", "_076347_", "_076351_",
+  "_076352_", "_076353_", "_076354_", "_076355_", "_076357_", "_076358_", "_076359_", "_076360_",
+  "_076361_", "_076362_", "_076363_", "_076364_", "_076365_", "_076366_", "_076367_", "_076368_",
+  "_076369_", "_076370_", "_076371_", "_076372_", "_076373_", "_076374_", "_076375_", "_076376_",
+  "_076377_", "_076379_", "_076380_", "_076381_", "_076382_", "_076383_", "_076384_", "_076385_",
+  "_076386_", "_076387_", "_076388_", "_076389_", "_076390_", "_076391_", "_076393_", "_076394_",
+  "_076395_", "_076397_", "_076398_", "_076399_", "_076400_", "_076401_", "_076404_", "_076405_",
+  "_076408_", "_076409_", "_076413_", "_076414_", "_076551_", "_076552_", "_076553_", "_076554_",
+  "_076555_", "_076556_", "_076557_", "_076558_", "_076559_", "_076560_", "_076561_", "_076562_",
+  "_076563_", "_076564_", "_076565_", "_076566_", "_076567_", "_076568_", "_076569_", "_076570_",
+  "_076571_", "_076572_", "_076573_", "_076574_", "_076575_", "_076576_", "_076577_", "_076578_",
+  "_076579_", "_076580_", "_076582_", "_076583_", "_076584_", "_076585_", "_076586_", "_076587_",
+  "_076588_", "_076589_", "_076590_", "_076591_", "_076592_", "_076593_", "_076594_", "_076603_",
+  "_076605_", "_076607_", "_076608_", "_076610_", "_076611_", "_076612_", "_076613_", "_076614_",
+  "_076617_", "_076618_", "_076620_", "_076621_", "_076623_", "_076624_", "_076625_", "_076626_",
+  "_076627_", "_076628_", "_076629_", "_076630_", "_076631_", "_076638_", "_076639_", "_076640_",
+  "_076641_", "_076642_", "_076643_", "_076644_", "_076645_", "_076646_", "_076647_", "_076648_",
+  "_076652_", "_076653_", "_076654_", "_076656_", "_076657_", "_076658_", "_076659_", "_076660_",
+  "_076661_", "_076662_", "_076669_", "_076671_", "_076674_", "_076675_", "_076682_", "_076685_",
+  "_076686_", "_076687_", "_076690_", "_076691_", "_076692_", "_076693_", "_076694_", "_076695_",
+  "_076696_", "_076697_", "_076698_", "_076699_", "_076700_", "_076701_", "_076702_", "_076703_",
+  "_076704_", "_076705_", "_076706_", "_076707_", "_076708_", "_076710_", "_076711_", "_076712_",
+  "_076713_", "_076714_", "_076715_", "_076716_", "_076717_", "_076718_", "_076719_", "_082677_",
+  "_083289_", "_083290_", "_093345_", "_093346_", "_093347_", "_093349_", "_093350_", "_093351_",
+  "_093356_", "_093357_", "_093358_", "_093359_", "_093360_", "_093361_", "_093362_", "_093377_",
+  "_093378_", "_093379_", "_093380_", "_093385_", "_093386_", "_093597_", "_093598_", "_093600_",
+  "_093602_", "_093603_", "_093604_", "_093606_", "_093607_", "_093698_", "_097690_", "_097693_",
+  "_097700_", "_097701_", "_097702_", "_097707_", "_097708_", "_097709_", "_097762_", "_097763_",
+  "_097781_", "_097787_", "_097788_", "_097796_", "_097797_", "_097801_", "_097804_", "_097826_",
+  "_097828_", "_097829_", "_097830_", "_097832_", "_097833_", "_097834_", "_097836_", "_097837_",
+  "_097838_", "_097842_", "_097843_", "_097844_", "_097845_", "_099627_", "_099628_", "_099629_",
+  "_099630_", "_099631_", "_099748_", "_100663_", "_100664_", "_100674_", "_102129_", "_102210_",
+  "_102256_", "_102257_", "_104100_", "_104101_", "_104106_", "_104108_", "_104109_", "_104110_",
+  "_104170_", "_106541_", "_106547_", "_106550_", "_106554_", "_106555_", "_106556_", "_106557_",
+  "_106563_", "_106600_", "_108764_", "_108765_", "_108786_", "_108787_", "input3336", "input3337",
+  "rebuffer2846", "remap10006", "remap10007", "remap7983",
 ]
 
 # ECO TARGETS
@@ -179,8 +182,8 @@ except = [
 figure = "cells_moved"
 max = 0
 
-# The netlist change brings 720 cells that no released cell computes, the
-# size of the patch as synthesized. The released flow grew its synthesized
+# The netlist change brings about 720 cells that no released cell computes
+# (745 on the layout of release 1.4), the size of the patch as synthesized. The released flow grew its synthesized
 # netlist by 11% through repair and the clock tree, but an ECO repairs gates
 # placed beside their loads on a finished layout, so repair is allowed as many
 # cells again as the patch brings.
