@@ -68,7 +68,7 @@ bench-bad:
 # The fault runs build against the RTL in FAULT_RTL_DIR, so another tree can be checked with the same bench.
 FAULT_DIR ?= build/fault_bench
 FAULT_TOP := spittal_osc_fault_tb
-FAULT_TESTS ?= line_debt short_blank reset_ports
+FAULT_TESTS ?= line_debt short_blank reset_ports read_lead read_rate blank_escapes
 # The write credit is not kept on raw lines (README, open items), so these two
 # runs fail on the design as it stands and stay out of the passing set.
 FAULT_OPEN_TESTS := credit_seven credit_raw
@@ -123,6 +123,8 @@ fault-bench-bad:
 	$(call fault_miss,bad_fault_overrun_ignored,short_blank,words wrong)
 	$(call fault_miss,bad_fault_overrun_ignored,line_debt,words wrong)
 	$(call fault_miss,bad_fault_port_reset_gate,reset_ports,transfer at E3)
+	$(call fault_miss,bad_fault_overrun_ignored,blank_escapes,words wrong)
+	$(call fault_miss,bad_fault_read_gap,read_rate,underflowed where the rule is kept)
 
 # Runs the two credit runs, which are expected to fail until the drain is mended.
 .PHONY: fault-bench-open
