@@ -182,7 +182,8 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        as far as the credit lets it, 64 cycles at the worst word, at about
        219 slots and at the derived worst case of 226. The first overflows,
        with a credit of 752, and is flagged. The others send all 1,728 and
-       1,730 words (``runs/09-open-bench-items.rst``).
+       1,730 words (``runs/09-open-bench-items.rst``). The credit does not
+       hold over whole frames of raw lines (F1 below).
 
 Release 1.1 change
 ------------------
@@ -523,3 +524,62 @@ carried into the specification.
        to 20.0 ps before it after routing (SS and FF), not after it, and
        sign-off read
        +3.97 ps of hold at FF (k2).
+
+Faults at the ports
+-------------------
+
+Simulation of the released function at its ports, with stimulus built from
+the interface's rules rather than from the locked testbench, found three
+faults that every level carried. The port fault testbench
+(``tests/bench/spittal_osc_fault_tb.sv``) has a run for each, and each run
+failed on the RTL of 9d512f5 (``runs/14-port-faults.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A write DMA that keeps the credit overflows the write buffer on
+       update frames whose lines run seven or eight substreams raw. With
+       eight the drain's share of the single port equals the production
+       rate, so a ready cycle gives nothing back until the blanking, and
+       with seven the credit's long-run stall share spends the drain's
+       whole spare share. The stream is abandoned with ``wr_abort``.
+     - high
+     - Open. Meeting the credit needs about 32 words of storage after the
+       buffer, read while ``str_wr_ready`` is low. A probe of that drain
+       synthesized 1,458 um2 and 3,854 flops more, about five points of
+       starting utilization on the fixed outline (1.5 allowed), and the locked
+       testbench's ``write_stall`` run then failed, since its model holds
+       the overflow point of the present drain.
+     - Runs ``credit_seven`` and ``credit_raw`` (``make fault-bench-open``),
+       which still fail.
+   * - F2
+     - Entries that follow the previous line's within 15 cycles (short
+       blanking with the decoder off, or an underflow debt carried across
+       a line end) are written into the segment delay before the emitters
+       have read the entries they replace. The line goes out wrong and
+       ``wr_abort`` stays clear.
+     - high
+     - The encoder counts the entries written and not yet read, and an
+       entry that would replace an unread one abandons the stream with
+       ``wr_abort``.
+     - Runs ``short_blank`` (0 to 20 cycles of blanking, abandoned up to
+       15, written whole from 16) and ``line_debt`` (header of line 1 100
+       to 330 cycles late), and the bad case
+       ``bad_fault_overrun_ignored``.
+   * - F3
+     - ``str_rd_ready``, ``node_rd_ready`` and ``str_wr_valid`` take their
+       reset value on the third edge after ``core_rst_n`` falls, so a
+       transfer completes on that edge and its word is lost inside.
+     - medium
+     - The synchronized core reset gates the three outputs from the edge
+       that asserts it.
+     - Run ``reset_ports`` (six resets between edges in raw traffic) and
+       the bad case ``bad_fault_port_reset_gate``.
+

@@ -55,11 +55,15 @@ scan_out           out  8      -         chain outputs
 =================  ===  =====  ========  ==========================================
 
 A transfer on a valid/ready port happens at a rising edge where both are
-high. The sender holds valid and data until then. Every ready and valid that
-the slice drives comes straight from a flop. ``str_wr_ready`` feeds the next
-state of ``str_wr_valid`` and the drain's clock-gate enables through a few
-gates. A word already offered on ``str_wr`` stays offered until taken, also
-after the write stream is abandoned.
+high. The sender holds valid and data until then, with two exceptions. A
+restart of the memory DMA may withdraw an offered word without a transfer,
+and a core reset withdraws the word that the slice offers on ``str_wr``
+(Resets). Every ready and valid that the slice drives comes from a flop, and
+``str_rd_ready``, ``node_rd_ready`` and ``str_wr_valid`` are then gated with
+the synchronized core reset. ``str_wr_ready`` feeds the next state of
+``str_wr_valid`` and the drain's clock-gate enables through a few gates. A
+word already offered on ``str_wr`` stays offered until taken, also after the
+write stream is abandoned.
 
 Node words carry, per color ``c``, bits ``[16c+9:16c]`` as the Q1.9 gain and
 ``[16c+15:16c+10]`` as the signed offset.
@@ -69,10 +73,11 @@ Registers
 
 Registers are 32-bit words on the AHB at byte addresses. Accesses other than
 a word (``ahb_hsize`` not 3'b010) and addresses not listed end with ERROR.
-Writes to read-only fields are ignored. Registers below 0x2000 live on the core
-clock and are reached through the bridge's handshake, with wait states. The
-zone sum file at 0x2000 lives on the fabric clock and answers with no wait
-state.
+In every register, bits outside the listed fields read 0 and ignore writes,
+and writes to read-only fields are ignored. Registers below 0x2000 live on
+the core clock and are reached through the bridge's handshake, with wait
+states. The zone sum file at 0x2000 lives on the fabric clock and answers
+with no wait state.
 
 ======  =================  ====  ============  ===================================
 Offset  Name               Type  Reset         Fields
@@ -84,6 +89,10 @@ Offset  Name               Type  Reset         Fields
 0x000C  STATUS             W1C   0             [0] underflow, [1] wr_abort,
                                                [2] hdr_error, [3] node_late,
                                                [4] table_timeout, [5] zone_row
+                                               (set by the core a few cycles
+                                               after a zone row's last pixel,
+                                               also for a row that a fabric
+                                               reset loses)
 0x0010  IRQ_EN             RW    0             [5:0] one enable per STATUS bit
 0x0014  UNDERFLOW_COUNT    RO    0             [15:0] saturating, cleared by any write
 0x0018  DEC_RESTART        WO    -             [0] 1 restarts the decoder
@@ -110,11 +119,11 @@ Entries ``j >= INC_DEPTH`` of an increment table read 0 and ignore writes.
 
 ``STRESS_SAT`` (new in release 1.1) counts the subpixel updates of the last
 completed update frame whose sum ``s + inc`` exceeded 0xFFFF and was held at
-0xFFFF (``doc/spec.rst``, stress update). The count stops at 0xFF_FFFF, and
-bits [31:24] read 0. It loads once per update frame, at the core edge at which
-the entry of the frame's last pixel (``x = 1919`` of line ``FRAME_LINES - 1``)
-reaches the encoder, and never on a frame without updates, so a read during
-an update frame returns the previous update frame's count. Late entries of
+0xFFFF (``doc/spec.rst``, stress update). The count stops at 0xFF_FFFF. It
+loads once per update frame, at the core edge at which the entry of the
+frame's last pixel (``x = 1919`` of line ``FRAME_LINES - 1``) reaches the
+encoder, and never on a frame without updates, so a read during an update
+frame returns the previous update frame's count. Late entries of
 underflowed pixels carry no increment and are never counted, and where the
 last pixel underflowed its late entry loads the register. A frame whose write
 stream is abandoned (``STATUS.wr_abort``) before its last pixel's entry
@@ -141,18 +150,21 @@ acknowledge with the read data, an error bit and the same sequence bit. The
 fabric side ends the AHB transfer (``ahb_hreadyout`` high, OKAY or the
 two-cycle ERROR) only on an acknowledge that matches its sequence bit, then
 drops the request, toggles the sequence bit and waits for the acknowledge to
-fall. A register access takes 5 or 6 wait states. The request rises at the
-first ``fab_clk`` edge after the address phase, and the core takes a read's
-data at the fourth ``core_clk`` edge after that: two synchronizer stages, the
-accept and the response. Where the synchronizer takes the request one cycle
-late, the data is taken one edge later. Unaligned addresses end
-with ERROR. After a fabric reset the sequence bit starts as the inverse of
-the last acknowledge seen, so the first request is always new.
+fall. A register access takes 5 or 6 wait states, and one more (6 or 7) when
+its address phase comes in the last data cycle of a core-register access
+before it, because its request then waits for the previous acknowledge to
+fall. The request rises at the ``fab_clk`` edge after the one that takes the
+address phase, and the core takes a read's data at the fourth ``core_clk``
+edge after that: two synchronizer stages, the accept and the response. Where
+the synchronizer takes the request one cycle late, the data is taken one edge
+later. Unaligned addresses end with ERROR. After a fabric reset the sequence
+bit starts as the inverse of the last acknowledge seen, so the first request
+is always new.
 
 An aging-table access waits for a cycle in which that table's macro is idle,
 which means no pixel reads it. If none comes within 4,096 core cycles the
 access ends with ERROR and ``STATUS.table_timeout`` is set. An access that
-ends with ERROR was not done.
+ends with ERROR was not done, unless a core reset ended it (Core reset alone).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -164,10 +176,10 @@ Aging-table write while pixels read the table     The write lands in the first c
                                                   reads that macro. Pixels read before that cycle see
                                                   the old entry and pixels after it the new one.
 Aging-table read during video                     Returns the entry in the first idle cycle.
-Increment-table or zone-weight write during       The new value is used from the cycle after the core
-an update frame                                   accepts the request. Pixels at stage 1 in that cycle
-                                                  or earlier use the old value. The order against a
-                                                  given pixel is free within the access's handshake.
+Increment-table or zone-weight write during       The switch is a single cut in pixel order that falls
+an update frame                                   within the access's handshake. Every pixel before the
+                                                  cut uses the old value and every pixel after it the
+                                                  new one.
 Zone sums read while a zone row completes         All eight sums and ``ZONE_INFO`` change on one fabric
                                                   edge. Firmware reads ``ZONE_INFO`` before and after
                                                   the sums and reads again if ``updates`` moved.
@@ -206,14 +218,19 @@ Either reset port may fall and rise at any time and must stay low for at
 least three fabric cycles (12 ns). Both clocks must run while it is low. Each
 edge passes a two-flop synchronizer of its own domain, so the internal
 reset is asserted on the second rising edge of its clock after the port falls
-and released on the second rising edge after the port rises. The registers
-take their reset values on the third edge after the port falls, and the
-third edge after it rises is the first working one. Until then the logic
-works on and its ports may still take and give transfers. A handshake on the
-third edge after the port falls completes on the port, and its word is lost
-inside with the rest of the state. At power-up the flops start in any state,
-so the ports mean nothing until the first reset has taken effect, and the
-blocks around the slice must ignore them until then.
+and released on the second rising edge after the port rises. From the edge
+that asserts the core reset, ``str_rd_ready``, ``node_rd_ready`` and
+``str_wr_valid`` are held low, so the last transfer on those ports can come
+on the second edge after ``core_rst_n`` falls, and a word taken then on
+``str_rd`` or ``node_rd`` is lost inside with the rest of the state. The
+registers take their reset values on the third edge after the port falls,
+and the third edge after it rises is the first working one. Until then the
+rest of the logic works on: pixels taken at ``pix_in`` before the third edge
+are lost inside, ``pix_out`` may still give a pixel on the third edge, and an
+AHB transfer may still end on the third ``fab_clk`` edge after ``fab_rst_n``
+falls. At power-up the flops start in any state, so the ports mean nothing
+until the first reset has taken effect, and the blocks around the slice must
+ignore them until then.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -225,10 +242,14 @@ Core reset alone
   are low while the core is in reset. Pixels offered during the reset are
   dropped. The stress FIFO, the read and write buffers and the codec state are
   emptied, and the memory DMA must restart both streams at a frame's first word.
-- The fabric side sees the core reset through a synchronizer. An access that
-  was waiting ends with ERROR, and every access to a core register ends with
-  ERROR until ``BRIDGE_STATUS[0]`` falls, within four fabric cycles after the
-  core leaves reset. The zone sum file keeps its contents.
+- The fabric side sees the core reset through a synchronizer, a few fabric
+  cycles after the core. An access whose acknowledge the bridge has not taken
+  by then ends with ERROR, although the core may have done it. An aging-table
+  write can land in the table, which keeps it. An access whose acknowledge
+  the bridge took before then ends normally, and a read returns the value from
+  before the reset. Every access to a core register then ends with ERROR
+  until ``BRIDGE_STATUS[0]`` falls, within four fabric cycles after the core
+  leaves reset. The zone sum file keeps its contents.
 - A core reset shorter than the fabric side can see is not allowed (the
   three-cycle minimum above).
 
@@ -263,11 +284,19 @@ Event               Outcome
 Stress FIFO         A pixel that finds the FIFO empty at stage 1 uses stress 0 for its
 underflow           gain. ``STATUS.underflow`` is set and ``UNDERFLOW_COUNT`` counts
                     the pixel. Its entry, when decoded, goes to the encoder unchanged,
-                    without its increment. While entries are owed, each later pixel of
-                    the line also underflows, because the FIFO head always belongs to
-                    the oldest pixel. The line's blanking clears the debt.
+                    without its increment. While entries are owed, each later pixel
+                    also underflows, because the FIFO head always belongs to the
+                    oldest pixel. An owed entry is popped as soon as it is decoded.
+                    A debt that the line blanking cannot pay is carried into the
+                    next line, whose pixels underflow until it is paid.
 Write overflow      A slot is needed while all 256 are in use. The write stream is
                     abandoned.
+Segment delay       An entry would replace one that the encoder's emitters have not
+overrun             read, because a line's entries follow the previous line's too
+                    closely. Line blanking shorter than the encoder needs with the
+                    decoder off (``doc/spec.rst``, geometry and rates) does this, and
+                    so does an underflow debt carried across a line end. The write
+                    stream is abandoned, so it is never sent wrong.
 Header mismatch     The marker or line index of a line header is wrong.
                     ``STATUS.hdr_error`` is set and the decoder stops with
                     ``DEC_STATUS[17]`` set. Pixels then underflow until
@@ -290,20 +319,33 @@ Memory DMA requirements
 -----------------------
 
 - ``str_rd_*`` carries the compressed stress of each line in stream order,
-  header first. The read buffer must hold a line's first 9 words when the
-  line's first pixel arrives, with at least 90 cycles of line blanking, and the
-  DMA must keep it from running dry for more than 32 cycles in a line. On a
-  line that is raw throughout the buffer's port is 97% busy, so the DMA must
-  offer a word in at least 90% of the cycles in which ``str_rd_ready`` is
-  high. With 30% random gaps such lines underflow.
+  header first. A line's first 9 words (its header and word 0 of each
+  substream) must have been taken at least 29 cycles before the edge that
+  takes the line's first pixel at ``pix_in``, with the words after them
+  offered without a gap. Lines whose coded chunks carry the most bits first
+  underflow at 28 cycles.
+- The read buffer has one port for the DMA's writes and the decoder's reads.
+  On consecutive raw lines at the line period of 2,010 cycles, the 977 reads
+  of a line leave ``str_rd_ready`` high in about 1,030 cycles, and a cycle
+  with ``str_rd_ready`` high and no word offered is lost. The DMA must
+  therefore offer a word in at least 19 of every 20 cycles with
+  ``str_rd_ready`` high, counted over every such cycle, blanking included, and
+  offer each line's words from the cycle after the previous line's last pixel
+  or earlier. At 17 in 18, or from 80 cycles before the line's first pixel,
+  raw lines underflow.
 - After ``DEC_RESTART`` the DMA offers the frame's first word no earlier than
   the second cycle after the core accepts the write. Words taken up to then
-  are dropped.
+  are dropped. A word still offered from before the restart must have been
+  withdrawn by then, because the core would take it as the frame's first.
 - ``str_wr_ready`` is held to a credit. A count rises by 7 in each cycle in
   which ``str_wr_ready`` is low and falls by 2, down to 0, in each cycle in
   which it is high, and it must never exceed 448. One stall may therefore last
   64 cycles, and the count returns to 0 after 224 cycles of ready. This covers
-  the worst write-buffer occupancy (``doc/spec.rst``, write stall tolerance).
+  the worst write-buffer occupancy of a line with one slow substream, but not
+  update frames whose lines run seven or eight substreams raw, where stalls
+  within the credit can overflow the buffer and abandon the stream
+  (``doc/spec.rst``, write stall tolerance). No rule on ``str_wr_ready`` that
+  avoids this on such frames is given.
 - ``node_rd_*`` carries node rows in order, 121 words each, restarting at row
   0 after the frame's last row. Rows 0 and 1 must be loaded in vertical
   blanking, 242 words, before the frame's first pixel.

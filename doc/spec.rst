@@ -27,6 +27,8 @@ Core clock                     1.0625 GHz, period 941.176 ps
 Fabric clock                   250 MHz, asynchronous to the core clock
 Pixels per line                1,920, one per cycle while valid
 Line period                    about 2,010 cycles at 120 Hz, 4,020 at 60 Hz
+Line blanking, decoder on      at least 90 cycles (stall budget of a line)
+Line blanking, decoder off     at least 21 cycles in update frames (encoder)
 Lines per frame                ``FRAME_LINES`` register, 4,320 at reset
 Subpixels in the 48-bit word   R [11:0], G [23:12], B [35:24], W [47:36]
 Zones                          240 x 240 pixels, 8 across, 18 down
@@ -167,10 +169,11 @@ gives ``j = p >> (12 - b)`` and ``f = p & ((1 << (12 - b)) - 1)``::
     inc  = (base * w) >> 8
     new  = min(s + inc, 65535)
 
-``w`` is the 8-bit weight of the pixel's zone and ``s`` its old stress. The
-table replaces the power law of Image Retention Compensation Based on Thermal
-Diffusion, section 3.1. The input level is used because it is known at stage
-1, next to the stress FIFO.
+``w`` is the 8-bit weight of the pixel's zone and ``s`` its old stress. While
+``CTRL.dec_en`` is 0, ``s`` is 0, so an update frame writes
+``min(inc, 65535)`` for every subpixel. The table replaces the power law of
+Image Retention Compensation Based on Thermal Diffusion, section 3.1. The
+input level is used because it is known at stage 1, next to the stress FIFO.
 
 From release 1.1 the slice counts the updates of each update frame in which
 ``s + inc`` exceeds 65535 and ``new`` is held at 65535. Stage 3 keeps one flag
@@ -308,12 +311,17 @@ raw, so the demand above one word a cycle comes only from chunk flags, 8 bits
 in 64 cycles, which the eight prefetched words absorb. A raw chunk needs
 513 bits in 32 samples, half a word a cycle for all eight substreams.
 
-Stall budget of a line. The FIFO is full, 32 pixels ahead, at the first pixel
-of a line when the line blanking is at least 90 cycles and the read buffer
-holds the line's first 9 words by then. The decoder produces at most one pixel
-a cycle, so it may stall at most 32 cycles within a line, summed over the
-line, for lack of words. A pixel that then finds the FIFO empty is an
-underflow (``doc/interface.rst``).
+Stall budget of a line. The decoder starts a line once its first 9 words are
+in. The line's first pixels find their entries when those words were taken on
+``str_rd`` at least 29 cycles before the edge that takes the line's first
+pixel, with the words after them offered without a gap (``doc/interface.rst``,
+memory DMA requirements). The FIFO is full, 32 pixels ahead, at the first
+pixel when the 9 words were taken at least 62 cycles before it. A DMA that
+offers each line's words from the previous line's last pixel does that with
+90 cycles of line blanking. The decoder produces at most one pixel a cycle,
+so from a full FIFO it may stall at most 32 cycles within a line, summed over
+the line, for lack of words. A pixel that then finds the FIFO empty is an
+underflow.
 
 Encoder
 ~~~~~~~
@@ -324,6 +332,20 @@ length and each chunk's coded length with the same ``k`` rule. The samples
 then wait in a 64-pixel delay (4,096 bits of flops) until the raw decision of
 their chunk is known. After the delay, four two-context emitters write the
 flag and the coded or raw samples of each substream into 128-bit words.
+
+The length pass writes each entry into the delay as it comes, and nothing
+can hold the entries back. Within a line the emitters read a segment's 64
+entries, one a cycle, no later than the next segment's entries replace them.
+At a line end they first flush the line's last words, which keeps them 16 to
+21 cycles beyond the 64 reads of the line's last segment (21 where every
+chunk ends in escapes, the most we found). Meanwhile the next line's first
+segment fills the delay, and its second segment starts to replace it 64
+cycles after it began, so the line blanking must cover the overhang and be
+at least 21 cycles. An entry that would replace one that the emitters have
+not read abandons the stream (``STATUS.wr_abort``). With the decoder on, the
+90 cycles of line blanking cover the flush, but an underflow debt carried
+across a line end can bring a line's late entries too close to the next
+line's, and then abandons the stream as well.
 
 Beside the emitters a request model runs the word-order rule on the same
 lengths. It reserves the next slot of the 256x128 write buffer for each
@@ -366,6 +388,23 @@ A limit on consecutive cycles alone is not enough: after a 64-cycle stall and
 100 ready cycles the buffer holds about 241 slots, and a second 64-cycle stall
 overflows it. A buffer that is full when a slot must be reserved is an
 overflow.
+
+The credit does not hold over update frames whose lines run seven or eight
+substreams raw. With eight, the emitters write 8 words in every 16 cycles and
+the drain's share of the port equals the production rate, so a ready cycle
+gives nothing back until the line's blanking, and each 64-cycle stall adds
+32 slots. With seven, the drain's spare share of 2/16 of a slot a cycle is
+exactly what the credit's long-run stall share of 2 cycles in 9 spends, so
+every ready cycle in which the drain waits behind the slow substream's head
+word is lost, and the stalls add up to an overflow within one or two frames
+(fault bench runs ``credit_seven`` and ``credit_raw``). The port has no
+cycles to spare on such lines, so a drain that keeps the credit must go on
+reading while ``str_wr_ready`` is low into about 32 words of storage after
+the buffer. A synthesis probe of such a drain added 3,854 flops and
+1,458 um2, about five points of starting utilization that the outline does
+not hold, and the locked testbench's ``write_stall`` run, which expects the
+present drain's overflow where a stall breaks the credit, failed on it. The
+fault stays open.
 
 Clocks, resets and modes
 ------------------------
@@ -485,10 +524,12 @@ The setup uncertainty is 3% of the period, 28.2 ps, which leaves 913 ps for a
 register-to-register path, and 5% OCV derates both clock and data. The port
 budgets (375 ps on the pixel edges, 470 ps on the north edges, 1.8 ns on the
 bus) leave at least 440 ps inside the block for the first or last stage, so
-every port is registered at its edge and every output comes from a flop. A
-few control inputs pass some gates before their flop: the AHB address-phase
-decode and the qualifiers on ``str_rd_valid``, ``node_rd_valid`` and
-``str_wr_ready``.
+every port is registered at its edge and every output comes from a flop.
+``str_rd_ready``, ``node_rd_ready`` and ``str_wr_valid`` then pass an AND
+gate with the synchronized core reset, whose flop is timed to them as to any
+port register. A few control inputs pass some gates before their flop: the
+AHB address-phase decode and the qualifiers on ``str_rd_valid``,
+``node_rd_valid`` and ``str_wr_ready``.
 
 IR drop budget
 ~~~~~~~~~~~~~~
