@@ -274,4 +274,7 @@ $(ECO_DIR)/final/eco_cells.png: $(ECO_DIR)/final/final.odb flow/eco_picture.tcl
 	BUILD_DIR=$(ECO_DIR) CELL_LIST=$(ECO_DIR)/eco/added_cells.txt PICTURE_FILE=$@ $(PICTURE) flow/eco_picture.tcl \
 	  > $(ECO_LOGS)/eco_picture.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_picture.log; exit 1)
 
-eco-picture: $(ECO_DIR)/final/eco_cells.png
+eco-picture: runs/eco-cells.png
+
+runs/eco-cells.png: $(ECO_DIR)/final/eco_cells.png
+	cp $< $@
