@@ -71,3 +71,13 @@ signoff:
 	$(MAKE) grade-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) compact-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
+
+# PICTURE
+
+# Release 1.0's final layout, cut down for the README and the run records.
+.PHONY: picture
+
+runs/layout.png: $(BUILD_DIR)/final/final.png
+	convert $< -resize 1000x -colors 256 $@
+
+picture: runs/layout.png

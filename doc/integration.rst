@@ -146,11 +146,19 @@ Memory streams, resets and firmware
 The chip's DMA engines must keep the rules of ``doc/interface.rst``, most of
 them under Memory DMA requirements. We name them here without their figures:
 
-- The read stream leads each line start, offers words often enough on raw
-  lines and never runs dry for long within a line.
+- The read stream has a line's first words taken a set number of cycles
+  before the line's first pixel, and on raw lines offers a word in nearly
+  every cycle that ``str_rd_ready`` is high, from the previous line's last
+  pixel on.
+- The timing generator gives each line a blanking of at least 90 cycles with
+  the decoder on and 21 with it off (``doc/spec.rst``, geometry and rates).
+  Shorter blanking abandons the update frame's write stream.
 - ``str_wr_ready`` is held to the credit derived in ``doc/spec.rst`` (stress
   codec, encoder). A limit on consecutive stall cycles alone does not keep
-  it, so the chip's write DMA must count the credit.
+  it, so the chip's write DMA must count the credit. On update frames whose
+  lines run seven or eight substreams raw the credit does not protect the
+  write buffer, and such a frame can end with ``STATUS.wr_abort``, so
+  firmware must keep the previous stress image for a frame that ends so.
 - Both memory streams restart at a frame's first word after a core reset
   (Resets, core reset alone), and the read stream after ``DEC_RESTART``.
 - The node stream runs in row order. Firmware restarts the node DMA at row 0
@@ -158,7 +166,10 @@ them under Memory DMA requirements. We name them here without their figures:
   ``plane_en`` in vertical blanking, so the node DMA must be restartable by
   firmware alone.
 - A word offered on ``str_wr`` stays offered until taken, also after the
-  stream is abandoned (Ports).
+  stream is abandoned, but not into a core reset (Ports). ``str_rd_ready``,
+  ``node_rd_ready`` and ``str_wr_valid`` pass a gate with the slice's
+  synchronized core reset after their flops, so they fall on the edge that
+  asserts it and no transfer happens while the core is in reset.
 
 Each reset port passes a two-flop synchronizer of its own domain, for
 assertion as well as release. The width, the running clocks and the edges on
