@@ -123,6 +123,7 @@ fault-bench-bad:
 	$(call fault_miss,bad_fault_overrun_ignored,short_blank,words wrong)
 	$(call fault_miss,bad_fault_overrun_ignored,line_debt,words wrong)
 	$(call fault_miss,bad_fault_port_reset_gate,reset_ports,transfer at E3)
+	$(call fault_miss,bad_fault_node_reset_gate,reset_ports,node_rd transfer at E3)
 	$(call fault_miss,bad_fault_overrun_ignored,blank_escapes,words wrong)
 	$(call fault_miss,bad_fault_read_gap,read_rate,underflowed where the rule is kept)
 
