@@ -49,6 +49,19 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Each input port's released buffer, to restore one that the change removes.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} } { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      dict set port_buffers [$bterm getName] [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+      break
+    }
+  }
+}
+
 # NETLIST CHANGE
 
 # Registers, clock gates and ports take the signals of the patched netlist.
@@ -68,11 +81,26 @@ proc distance {a b} {
 # PORT BUFFERS
 
 # The change may tie new gates to an input port's own net. Every input port
-# has a buffer in the released layout, so new loads move behind it.
+# has a buffer in the released layout, so new loads move behind it. Where the
+# change removed the buffer with the last of its released loads (two address
+# bits of the bus decode), the buffer is put back as it was, on its own site.
 set moved_loads 0
+set restored 0
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} } { continue }
   set net [$bterm getNet]
+  if { [dict exists $port_buffers [$bterm getName]] } {
+    lassign [dict get $port_buffers [$bterm getName]] name master location orient
+    if { [$block findInst $name] eq "NULL" && [llength [$net getITerms]] } {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect [odb::dbNet_create $block "${name}_restored"]
+      incr restored
+    }
+  }
   set buffer ""
   set others {}
   foreach iterm [$net getITerms] {
@@ -91,6 +119,7 @@ foreach bterm [$block getBTerms] {
     incr moved_loads
   }
 }
+puts $report "port_buffers_restored $restored"
 puts $report "port_loads_moved_behind_buffers $moved_loads"
 
 # RELEASED DRIVERS

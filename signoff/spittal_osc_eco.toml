@@ -170,8 +170,8 @@ except = [
   "_099630_", "_099631_", "_099748_", "_100663_", "_100664_", "_100674_", "_102129_", "_102210_",
   "_102256_", "_102257_", "_104100_", "_104101_", "_104106_", "_104108_", "_104109_", "_104110_",
   "_104170_", "_106541_", "_106547_", "_106550_", "_106554_", "_106555_", "_106556_", "_106557_",
-  "_106563_", "_106600_", "_108764_", "_108765_", "_108786_", "_108787_", "input3336", "input3337",
-  "rebuffer2846", "remap10006", "remap10007", "remap7983",
+  "_106563_", "_106600_", "_108764_", "_108765_", "_108786_", "_108787_", "rebuffer2846",
+  "remap10006", "remap10007", "remap7983",
 ]
 
 # ECO TARGETS
