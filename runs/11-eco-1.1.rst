@@ -93,9 +93,9 @@ Of the 1,061 added cells, 720 came with the netlist change (56 flops, 2 clock
 gates, 662 gates), 2 are the copies of the new clock gates, 316 are setup
 repair buffers, 22 hold buffers and 1 a slew buffer. The stage takes about
 150 s on eight threads and gave the same database in every run of the same
-script. The picture ``runs/eco-cells.png`` (``make eco-picture``) shows the
-new cells alone: most sit between the stress update and the encoder, and a
-trail runs south to the register file.
+script. The picture of ``make eco-picture`` showed the new cells alone:
+most sit between the stress update and the encoder, and a trail runs south
+to the register file.
 
 What failed on the way
 ----------------------

@@ -155,8 +155,8 @@ for example::
 Picture
 -------
 
-``runs/layout_1200.png`` is the final stage's picture of g3, cut down by
-``make grade-picture``.
+``make grade-picture`` cut down the final stage's picture of g3. Release
+1.4's layout has since taken its place in ``runs/layout_1200.png``.
 
 Release run s15
 ---------------

@@ -389,7 +389,7 @@ What failed and why
 Picture
 -------
 
-``runs/layout_compact.png`` is the final stage's picture of k3, cut down by
-``make compact-picture``: the two new columns of three macros stand at 36%
-of the width (the segment delay, pins east) and at half the width above the
+``make compact-picture`` cut down the final stage's picture of k3, whose
+place in ``runs/layout_compact.png`` release 1.4's layout has since taken:
+the two new columns of three macros stand at 36% of the width (the segment delay, pins east) and at half the width above the
 aging tables (the FIFO, pins west).

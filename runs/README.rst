@@ -48,6 +48,18 @@ s18    6d380e4   sign-off, ECO     +13.7     0      +3.2 (FF)    0         0    
 s18    6d380e4   sign-off, grade   +21.1     0      +7.5 (FF)    0         0      13,667    74,104  ``13-compact.rst``
 s18    6d380e4   sign-off, 1.3     +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
 b1     (work)    release bars      +27.0     0      +4.0 (FF)    0         0      10,917    63,682  ``13-compact.rst``
+n1     c6e0fb8   1.0, final        +17.7     0      +5.0 (FF)    0         0      13,401    72,140  ``14-port-faults.rst``
+n1     c6e0fb8   ECO, final        -68.2     -1892  +5.1 (FF)    0         0      13,456    72,578  ``14-port-faults.rst``
+n1     c6e0fb8   grade, final      +17.9     0      +9.9 (FF)    0         0      13,625    73,943  ``14-port-faults.rst``
+n1     e91469b   1.3, final        +17.2     0      +6.1 (FF)    0         0      10,958    64,203  ``14-port-faults.rst``
+n2     a300050   ECO, final        +0.5      0      +5.1 (FF)    0         0      13,463    72,642  ``14-port-faults.rst``
+x1     a300050   sign-off, 1.0     +25.9     0      +2.9 (FF)    0         0      13,401    72,140  ``14-port-faults.rst``
+s19    a300050   sign-off, 1.0     +25.9     0      +2.9 (FF)    0         0      13,401    72,140  ``14-port-faults.rst``
+s19    a300050   ECO, failed       +13.9     0      +2.9 (FF)    0         0      13,463    72,642  ``14-port-faults.rst``
+s19    a300050   sign-off, grade   +21.3     0      +4.9 (FF)    0         0      13,625    73,943  ``14-port-faults.rst``
+s19    a300050   sign-off, 1.3     +22.5     0      +3.3 (FF)    0         0      10,958    64,203  ``14-port-faults.rst``
+n3     a67b22c   ECO, final        +0.1      0      +5.1 (FF)    0         0      13,463    72,644  ``14-port-faults.rst``
+x3     a67b22c   sign-off, ECO     +12.0     0      +2.9 (FF)    0         0      13,463    72,644  ``14-port-faults.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -58,7 +70,7 @@ a bench fault, and s5 ran after the fix. Runs s6 and s7 are ``make signoff``
 on a fresh clone, each with its own flow. Both rebuilt the layout of r3 with
 the same cells and slacks, and the files of s7 are byte for byte those of
 s6. s8 is the release bars on the build of s7. s7, with its power run w3,
-is the release run of 1.0, and ``runs/layout.png`` is its picture.
+is the release run of 1.0.
 
 s9 is ``make signoff`` on a clean checkout of 65c1c8a with ``build/`` a link
 to an empty cache folder and no lock beside the checkout: SIGNOFF PASS in
@@ -72,7 +84,7 @@ its sign-off. s12 is ``make signoff`` on a fresh clone of bea3616 with
 ``build/`` a link to an empty cache folder: it rebuilt 1.0 byte for byte as
 from 65c1c8a and the ECO as in s11, and gave SIGNOFF PASS for both levels
 with every project check passing, in 120 minutes. s12 is the release run of
-1.1, and ``runs/eco-cells.png`` shows its new cells (``11-eco-1.1.rst``).
+1.1 (``11-eco-1.1.rst``).
 s13 is the release bars of the ECO on the build of s12.
 
 The other records cover checks rather than layouts:
@@ -88,7 +100,7 @@ fresh clone of 8c400df: it rebuilt 1.0 and the ECO byte for byte as in s12
 and the grade as g3, and gave SIGNOFF PASS for all three levels. It is the
 release run of 1.2. s16 is the release bars of the grade on the build of
 s15, and s17 the grade's project checks again on that build, after a fix of
-the floorplan check, which all passed. ``runs/layout_1200.png`` is the grade's picture.
+the floorplan check, which all passed.
 
 Runs k1 to k3 are the compact derivative, each timed by the flow's own
 extraction, and k2 also by the sign-off command, which gave SIGNOFF PASS
@@ -101,5 +113,16 @@ on a fresh clone of 6d380e4: it rebuilt all four levels, the derivative
 byte for byte as k3, and gave SIGNOFF PASS for each with every project check
 passing. It is the release run of 1.3. b1, the derivative's release bars on
 the build of k3, whose files equal those of s18, passed in its fifth
-start. ``runs/layout_compact.png`` is
-the derivative's picture, from k3, whose files s18 repeated.
+start.
+
+Runs n1 and n2 are release 1.4's layouts of the four levels on the working
+build, each timed by the flow's own extraction, and x1 the sign-off command
+on n1's 1.0 database. n1's ECO missed setup by 68.2 ps, which n2 mended. s19
+is ``make signoff`` on a fresh clone of a300050: it rebuilt all four levels,
+1.0 and the ECO byte for byte as n1 and n2, and gave SIGNOFF PASS for 1.0,
+the grade and the derivative. Its ECO failed on two port buffers, which n3
+put back, and x3 is the sign-off of n3's ECO (``14-port-faults.rst``). The
+pictures ``runs/layout.png``, ``runs/layout_1200.png`` and
+``runs/layout_compact.png`` are of the layouts that s19 built, and
+``runs/eco-cells.png`` of n3. The fault runs d1 to d3 and the probe p4 are
+bench runs, in the same record.
