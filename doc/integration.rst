@@ -10,7 +10,10 @@ nine SRAM macros. ``make handoff`` collects its views in
 Liberty timing models at the slow, typical and fast corners, SPEF, the SDC of
 the func and shift modes, and the power table at three loads. Ports and
 registers are in ``doc/interface.rst`` and the budgets are derived in
-``doc/spec.rst``. Figures from a build come from the release run s7 and name it.
+``doc/spec.rst``. Figures from a build come from release 1.0's release run
+s7 and name it. Release 1.4 laid the block out again with the same floorplan,
+pins and scripts, and its figures, within a few picoseconds of these, are in
+``runs/14-port-faults.rst``.
 
 Outline and pins
 ----------------

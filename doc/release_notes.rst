@@ -7,9 +7,90 @@ Release 1.1 adds the ``STRESS_SAT`` register as an ECO on 1.0's released
 layout. Release 1.2 is the 1,200 MHz grade ``spittal_osc_1200``, the function
 of 1.1 built afresh in 1.0's footprint. Release 1.3 is the compact derivative
 ``spittal_osc_compact``, the function of 1.1 at 1.0625 GHz with two of the
-codec's flop arrays in SRAM macros, on a smaller outline. Each level has a
-release run, a ``make signoff`` on a fresh clone, and every run named here is
-listed in ``runs/README.rst``.
+codec's flop arrays in SRAM macros, on a smaller outline. Release 1.4 mends
+two faults at the ports in all four levels and lays each of them out again.
+Each level has a release run, a ``make signoff`` on a fresh clone, and every
+run named here is listed in ``runs/README.rst``.
+
+Release 1.4: port faults
+------------------------
+
+Release 1.4 carries two mends of the RTL into every level. Its design files
+are those of commit a67b22c. ``make signoff`` ran from a fresh clone of
+a300050 as run s19 and signed off 1.0, the grade and the derivative, and the
+ECO, mended in a67b22c, was signed off by run x3 on a working build whose 1.0
+equals s19's. The commits after a300050 change only the ECO stage and its
+sign-off configuration among the design files, and otherwise add the read
+stream and blanking runs, bad cases, documents and records.
+
+What changed
+~~~~~~~~~~~~
+
+- The encoder abandons the write stream with ``wr_abort`` when an entry would
+  replace a segment delay entry that the emitters have not read. Before,
+  entries that followed the previous line's within 15 cycles of blanking, or
+  an underflow debt carried across a line end, were written over and the
+  line went out wrong with no flag. The least line blanking is 21 cycles with
+  the decoder off and 90 with it on (``doc/spec.rst``, geometry and rates).
+- ``str_rd_ready``, ``node_rd_ready`` and ``str_wr_valid`` are gated with the
+  synchronized core reset, so they fall on the edge that asserts it and no
+  transfer completes on the third edge after ``core_rst_n`` falls.
+- The 1.1 patch is rebased on the new top. The ECO stage moves the new loads
+  of a released driver that gains four or more behind a new buffer, which
+  closed setup on the new 1.0 layout (runs n1 and n2).
+- ``doc/interface.rst`` and ``doc/spec.rst`` state the read stream's lead and
+  rate, the least line blanking, the bridge's wait states and request edge,
+  what a core reset does to accesses and ports, the bits outside the fields,
+  ``STATUS.zone_row``, the underflow debt, the overrun, one rule for table
+  writes during video and the update with the decoder off.
+- ``tests/bench/spittal_osc_fault_tb.sv`` is a testbench of the same top with
+  runs for the faults and the read stream and blanking rules, and bad cases
+  in ``tests/cases``. ``make ci`` runs it on the sources of 1.0, 1.1 and the
+  derivative.
+- The flow's hold margin comment gives the reason that runs measured.
+
+Sign-off
+~~~~~~~~
+
+Run s19 was ``make -j3 signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+a300050 beside the lock, with ``build/`` a link to an empty cache folder, in
+170 minutes. The sign-off command gave SIGNOFF PASS for
+``signoff/spittal_osc.toml`` (28 passed), ``signoff/spittal_osc_1200.toml``
+(29) and ``signoff/spittal_osc_compact.toml`` (29). The ECO failed one
+check, ``electrical``: the netlist change had removed the port buffers of
+``ahb_haddr[14]`` and ``ahb_haddr[15]`` with the last of their released
+loads. The ECO stage of a67b22c puts such a buffer back on its own site, and
+run x3, ``make eco-signoff-run`` with ``--record`` and the ECO's project
+checks on that stage's database, gave SIGNOFF PASS (29 passed).
+
+Every project check of the four levels passed (46 in all). Setup at SS and
+hold at FF from the sign-off command: 1.0 +25.9 and +2.9 ps, the ECO +12.0
+and +2.9 ps, the grade +21.3 and +4.9 ps at 833.33 ps, the derivative +22.5
+and +3.3 ps. The static drop is 1.54%, 1.54%, 1.73% and 1.69%. The grade's
+port registers now lie within 16.9 ps of the mean clock arrival. The
+figures, the mutants that survive and what was not run are in
+``runs/14-port-faults.rst``. The release bars were not run on 1.4.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- A write DMA that keeps the credit of 448 overflows the write buffer on
+  update frames whose lines run seven or eight substreams raw (F1), so such
+  a frame can end with ``wr_abort``. The runs ``credit_seven`` and
+  ``credit_raw`` fail (``make fault-bench-open``). A mend needs about 32
+  words of storage after the buffer, some five points of starting
+  utilization on the fixed outline, and the locked testbench's
+  ``write_stall`` run expects the present drain's overflow point.
+- The read lead of 29 cycles and the blanking of 21 cycles are the worst
+  cases of the content that the runs built, not proven bounds.
+- On every level the sign-off mutants check leaves the reset gate of
+  ``node_rd_ready`` alive, since the locked testbench never resets the core
+  while the node DMA offers a word. The fault bench's ``reset_ports`` run
+  and its bad case cover it. Release 1.1's mutant 14 survives on the other
+  three levels as before, covered by its proof.
+- No single ``make signoff`` passed all four levels on one commit of 1.4.
+- The open items of releases 1.0 to 1.3 hold, but for the grade's port
+  registers, which now lie within 30 ps of the mean.
 
 Release 1.3: the compact derivative
 -----------------------------------
