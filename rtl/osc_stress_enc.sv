@@ -606,8 +606,8 @@ module osc_stress_enc (
   logic [127:0] buffer_rdata;
   logic         drain_space;
   logic         read_pending;
-  logic         queue0_valid;
-  logic         queue1_valid;
+  localparam int unsigned QueueDepth = 32;
+  logic [5:0]   queue_count;           // words in the queue behind the port register
 
   always_comb begin
     logic [2:0] candidate;
@@ -642,7 +642,9 @@ module osc_stress_enc (
     end
   end
 
-  assign drain_space = (3'(str_wr_valid) + 3'(queue0_valid) + 3'(queue1_valid) + 3'(read_pending)) <= 3'd2;
+  // A read is issued while the port register, the queue and the read in flight
+  // leave a place for its word.
+  assign drain_space = (6'(str_wr_valid) + queue_count + 6'(read_pending)) <= 6'(QueueDepth);
   assign drain_read = !pick_write && !header_write && !clear
                    && slots_used != 9'd0 && !head_owned && drain_space;
 
@@ -680,25 +682,27 @@ module osc_stress_enc (
   end
 
   // DRAIN TO THE PORT
-  // Two words queue behind the port register, so a read can be issued every cycle
-  // while the port takes one word a cycle.
+  // The drain reads the buffer in every port cycle the writes leave, whatever
+  // str_wr_ready does, into a queue of 32 words behind the port register. The
+  // queue holds what a stall within the write credit lets the port's free
+  // cycles read (doc/spec.rst, write stall tolerance).
   logic         out_take;
   logic         out_load;
-  logic         queue0_load;
-  logic         queue1_load;
-  logic [127:0] queue0_data;
-  logic [127:0] queue1_data;
+  logic         queue_any;
+  logic         queue_push;
+  logic         queue_pop;
+  logic [4:0]   queue_wr;
+  logic [4:0]   queue_rd;
+  logic [127:0] queue_data [QueueDepth];
   logic         clk_out;
-  logic         clk_queue0;
-  logic         clk_queue1;
 
   assign out_take = str_wr_valid && str_wr_ready;
+  assign queue_any = queue_count != 6'd0;
 
-  assign out_load = out_take ? (queue0_valid || read_pending) : (!str_wr_valid && read_pending);
-  assign queue0_load = out_take ? (queue1_valid || (queue0_valid && read_pending))
-                                : (str_wr_valid && !queue0_valid && read_pending);
-  assign queue1_load = read_pending && str_wr_valid && queue0_valid
-                    && (out_take ? queue1_valid : !queue1_valid);
+  // The queue holds words only while the port register holds one.
+  assign out_load = out_take ? (queue_any || read_pending) : (!str_wr_valid && read_pending);
+  assign queue_pop = out_take && queue_any;
+  assign queue_push = read_pending && str_wr_valid && (queue_any || !out_take);
 
   // The port registers hang on the ungated clock or behind a single gate.
   always_ff @(posedge clk) begin
@@ -707,23 +711,24 @@ module osc_stress_enc (
     end else if (clear) begin
       str_wr_valid <= str_wr_valid && !out_take;
     end else begin
-      str_wr_valid <= (str_wr_valid && !out_take) || queue0_valid || read_pending;
+      str_wr_valid <= (str_wr_valid && !out_take) || queue_any || read_pending;
     end
   end
 
   always_ff @(posedge clk_unit) begin
     if (!rst_n || clear) begin
       read_pending <= 1'b0;
-      queue0_valid <= 1'b0;
-      queue1_valid <= 1'b0;
+      queue_count <= 6'd0;
+      queue_wr <= 5'd0;
+      queue_rd <= 5'd0;
     end else begin
       read_pending <= drain_read;
-      if (out_take) begin
-        queue0_valid <= queue1_valid || (queue0_valid && read_pending);
-        queue1_valid <= queue1_valid && read_pending;
-      end else if (str_wr_valid) begin
-        queue0_valid <= queue0_valid || read_pending;
-        queue1_valid <= queue1_valid || (queue0_valid && read_pending);
+      queue_count <= queue_count + 6'(queue_push) - 6'(queue_pop);
+      if (queue_push) begin
+        queue_wr <= queue_wr + 5'd1;
+      end
+      if (queue_pop) begin
+        queue_rd <= queue_rd + 5'd1;
       end
     end
   end
@@ -735,32 +740,25 @@ module osc_stress_enc (
     .gclk   (clk_out)
   );
 
-  osc_clock_gate u_gate_queue0 (
-    .clk    (clk_unit),
-    .en     (queue0_load),
-    .test_en(test_mode),
-    .gclk   (clk_queue0)
-  );
+  for (genvar i = 0; i < QueueDepth; i++) begin : g_queue
+    logic clk_entry;
 
-  osc_clock_gate u_gate_queue1 (
-    .clk    (clk_unit),
-    .en     (queue1_load),
-    .test_en(test_mode),
-    .gclk   (clk_queue1)
-  );
+    osc_clock_gate u_gate_entry (
+      .clk    (clk_unit),
+      .en     (queue_push && queue_wr == 5'(i)),
+      .test_en(test_mode),
+      .gclk   (clk_entry)
+    );
 
-  always_ff @(posedge clk_out) begin
-    str_wr_data <= queue0_valid ? queue0_data : buffer_rdata;
+    always_ff @(posedge clk_entry) begin
+      queue_data[i] <= buffer_rdata;
+    end
   end
 
   // Data selects do not depend on str_wr_ready, which only reaches the valid flop
   // and the gate enables.
-  always_ff @(posedge clk_queue0) begin
-    queue0_data <= queue1_valid ? queue1_data : buffer_rdata;
-  end
-
-  always_ff @(posedge clk_queue1) begin
-    queue1_data <= buffer_rdata;
+  always_ff @(posedge clk_out) begin
+    str_wr_data <= queue_any ? queue_data[queue_rd] : buffer_rdata;
   end
 
   // ACTIVITY
@@ -769,7 +767,7 @@ module osc_stress_enc (
                     || (emit_state != EmitIdle && emit_state != EmitLine)
                     || token_valid || pending_mask != 8'd0 || header_valid
                     || (slots_used != 9'd0 && !head_owned && drain_space)
-                    || read_pending || queue0_valid || str_wr_valid || abort || clear
+                    || read_pending || queue_any || str_wr_valid || abort || clear
                     || (dec_stopped && encoding);
 
 endmodule
