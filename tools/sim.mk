@@ -68,10 +68,7 @@ bench-bad:
 # The fault runs build against the RTL in FAULT_RTL_DIR, so another tree can be checked with the same bench.
 FAULT_DIR ?= build/fault_bench
 FAULT_TOP := spittal_osc_fault_tb
-FAULT_TESTS ?= line_debt short_blank reset_ports read_lead read_rate blank_escapes
-# The write credit is not kept on raw lines (README, open items), so these two
-# runs fail on the design as it stands and stay out of the passing set.
-FAULT_OPEN_TESTS := credit_seven credit_raw
+FAULT_TESTS ?= line_debt short_blank reset_ports read_lead read_rate blank_escapes credit_seven credit_raw
 FAULT_RTL_DIR ?= rtl
 FAULT_RTL ?= $(sort $(wildcard $(FAULT_RTL_DIR)/*.sv))
 FAULT_FILES := $(BENCH_MODEL) tb/osc_tb_patterns_pkg.sv tests/bench/spittal_osc_fault_tb.sv
@@ -126,9 +123,4 @@ fault-bench-bad:
 	$(call fault_miss,bad_fault_node_reset_gate,reset_ports,node_rd transfer at E3)
 	$(call fault_miss,bad_fault_overrun_ignored,blank_escapes,words wrong)
 	$(call fault_miss,bad_fault_read_gap,read_rate,underflowed where the rule is kept)
-
-# Runs the two credit runs, which are expected to fail until the drain is mended.
-.PHONY: fault-bench-open
-
-fault-bench-open:
-	$(MAKE) fault-bench FAULT_TESTS="$(FAULT_OPEN_TESTS)"
+	$(call fault_miss,bad_fault_drain_queue,credit_raw,wr_abort after)
