@@ -17,7 +17,7 @@ include tools/compact.mk
 # stops, equivalence of that netlist with the RTL, sign-off's early checks on
 # the placed DEF, and the floorplan, scan and reset rules with their bad cases.
 # The port fault runs of tests/bench check each level's sources with their
-# bad cases; the two credit runs that fail stay out (make fault-bench-open).
+# bad cases.
 # The function checks of both releases and the 1,200 MHz grade share nothing
 # with the layout part and run beside it. The grade waits for the ECO's part,
 # which makes the patched sources that both read.

@@ -537,13 +537,14 @@ module spittal_osc_fault_tb;
   // it high, and may never pass 448. Every pattern below keeps it.
 
   localparam int SinkFree = 0;       // ready in every cycle
-  localparam int SinkCycle = 1;      // 64 low whenever the credit is back at 0, then high until it is
+  localparam int SinkCycle = 1;      // 64 low whenever the credit is back at 0 from a set cycle on
   localparam int SinkBlank = 2;      // 64 low from a set cycle after each line's last pixel
   localparam int SinkRandom = 3;     // runs of random length, low only while the credit allows
   localparam int CreditLow = 7;
   localparam int CreditHigh = 2;
   localparam int CreditLimit = 448;
   localparam int StallCycles = CreditLimit / CreditLow;
+  localparam int TallLines = 16;
 
   word_t wr_received[$];
   int wr_words;              // words taken in the current frame
@@ -561,6 +562,7 @@ module spittal_osc_fault_tb;
   int stall_left;
   longint stall_start;
   int blank_offset;
+  longint cycle_from;
   int random_seed;
   int random_runs;
   int run_left;
@@ -637,7 +639,7 @@ module spittal_osc_fault_tb;
   function automatic logic sink_ready();
     case (sink_mode)
       SinkCycle: begin
-        if (stall_left == 0 && credit == 0) begin
+        if (stall_left == 0 && credit == 0 && core_cycle + 1 >= cycle_from) begin
           stall_left = StallCycles;
         end
       end
@@ -681,6 +683,7 @@ module spittal_osc_fault_tb;
     sink_mode = mode;
     stall_left = 0;
     stall_start = -1;
+    cycle_from = 0;
     run_left = 0;
     run_low = 1'b0;
     random_runs = 0;
@@ -1265,18 +1268,18 @@ module spittal_osc_fault_tb;
 
   // Two-line update frames with zone weights of 0, so that the encoder writes back exactly the decoded
   // stress, through a sink that holds the credit at its limit
-  task automatic credit_frame(input logic all_raw, input int seed, input string label);
+  task automatic credit_frame(input logic all_raw, input int seed, input string label, input int lines = 2);
     logic aborted;
     int sent;
-    for (int y = 0; y < 2; y++) begin
+    for (int y = 0; y < lines; y++) begin
       frame_pixels[y] = patterns::natural_pixels(y, seed);
       stress_image[y] = all_raw ? patterns::raw_stress(y, seed) : patterns::stall_stress(y, seed);
     end
-    write_aging_for(2);
-    queue_read_frame(2);
+    write_aging_for(lines);
+    queue_read_frame(lines);
     open_frame();
     wait_core(800);
-    run_frame(2, LinePeriod);
+    run_frame(lines, LinePeriod);
     settle_frame(label, aborted, sent);
     if (aborted) begin
       fail($sformatf("%s: wr_abort after %s, credit max %0d", label, sent_place(sent), credit_max));
@@ -1307,6 +1310,17 @@ module spittal_osc_fault_tb;
     end
     sink_to_free();
 
+    // The cycle of 288 is 18 clusters of the raw writers, so each phase of the stalls against the clusters
+    // is started once. The line of 2,010 cycles moves it by 10 from line to line.
+    for (int f = 0; f < 16; f++) begin
+      set_sink(SinkCycle);
+      cycle_from = core_cycle + 800 + 17 * f;
+      credit_frame(all_raw, 50 + frame, $sformatf("update frame %0d, %s, cycling credit from cycle %0d",
+                                                  frame + 1, image, 17 * f));
+      frame++;
+      sink_to_free();
+    end
+
     // One stall from the line end
     for (int f = 0; f < 3; f++) begin
       set_sink(SinkBlank);
@@ -1325,6 +1339,18 @@ module spittal_osc_fault_tb;
       frame++;
     end
     sink_to_free();
+
+    // Tall frames, in which a read lost in one line would be carried into the next
+    standard_setup(TallLines, CtrlUpdate);
+    write_zone_weights(32'h0, 32'h0);
+    for (int f = 0; f < 2; f++) begin
+      set_sink(SinkCycle);
+      cycle_from = core_cycle + 800 + 17 * f;
+      credit_frame(all_raw, 50 + frame, $sformatf("update frame %0d, %s, %0d lines, cycling credit", frame + 1,
+                                                  image, TallLines), TallLines);
+      frame++;
+      sink_to_free();
+    end
     $display("%s: %0d update frames, credit max %0d", test_name, frame, credit_max);
     if (credit_max != CreditLimit) begin
       fail($sformatf("stimulus: the credit reached %0d, not the limit of %0d", credit_max, CreditLimit));
