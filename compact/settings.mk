@@ -7,4 +7,4 @@
 # extraction with sign-off's on the first layout run k1: over the worst 300
 # hold endpoints at FF sign-off read up to 3.04 ps worse (median 0.62 ps),
 # and flow/correlation.py adds 2 ps for endpoints outside the sample.
-COMPACT_FLOW := LEVEL_MACROS=fakeram_32x46 CORE_WIDTH_UM=212.814 CORE_HEIGHT_UM=141.75 ECO_HOLD_MARGIN=6
+COMPACT_FLOW := LEVEL_MACROS=fakeram_32x46 CORE_WIDTH_UM=223.02 CORE_HEIGHT_UM=148.77 ECO_HOLD_MARGIN=6

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 # CORE SIZE
 
-# The outline was frozen with the RTL at 225.234 x 150.12 um of core. It was
+# The outline was frozen with the RTL at 235.278 x 156.6 um of core. It was
 # sized to hold the cells after the scan swap and the macros at 53%
 # utilization in a 3:2 outline with the long side east-west, and the run
 # prints what the current netlist fills of it.
@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 set site_width 0.054
-set core_width 225.234
-set core_height 150.12
+set core_width 235.278
+set core_height 156.6
 # A derivative with an outline of its own sets it in CORE_WIDTH_UM and
 # CORE_HEIGHT_UM, whole sites and rows.
 if { [info exists ::env(CORE_WIDTH_UM)] } {

@@ -63,8 +63,8 @@ reason = "scan flops are swapped in after the floorplan, stitched after global p
 # written by flow/pdn.tcl into build/spittal_osc/pdn/power_sources.toml for
 # the current outline. Copy them again when the outline changes.
 [power]
-sources.VDD = [["M9", 20.360, 8.720], ["M9", 20.360, 14.720], ["M9", 20.360, 20.720], ["M9", 9.560, 8.720], ["M9", 9.560, 14.720], ["M9", 9.560, 20.720], ["M9", 20.360, 58.720], ["M9", 20.360, 64.720], ["M9", 20.360, 70.720], ["M9", 9.560, 58.720], ["M9", 9.560, 64.720], ["M9", 9.560, 70.720], ["M9", 20.360, 108.720], ["M9", 20.360, 114.720], ["M9", 20.360, 120.720], ["M9", 9.560, 108.720], ["M9", 9.560, 114.720], ["M9", 9.560, 120.720], ["M9", 41.960, 33.720], ["M9", 41.960, 39.720], ["M9", 41.960, 45.720], ["M9", 41.960, 83.720], ["M9", 41.960, 89.720], ["M9", 41.960, 95.720], ["M9", 41.960, 133.720], ["M9", 41.960, 139.720], ["M9", 41.960, 145.720], ["M9", 63.560, 8.720], ["M9", 63.560, 14.720], ["M9", 63.560, 20.720], ["M9", 63.560, 58.720], ["M9", 63.560, 64.720], ["M9", 63.560, 70.720], ["M9", 63.560, 108.720], ["M9", 63.560, 114.720], ["M9", 63.560, 120.720], ["M9", 95.960, 33.720], ["M9", 95.960, 39.720], ["M9", 95.960, 45.720], ["M9", 85.160, 33.720], ["M9", 85.160, 39.720], ["M9", 85.160, 45.720], ["M9", 95.960, 83.720], ["M9", 95.960, 89.720], ["M9", 95.960, 95.720], ["M9", 85.160, 83.720], ["M9", 85.160, 89.720], ["M9", 85.160, 95.720], ["M9", 95.960, 133.720], ["M9", 95.960, 139.720], ["M9", 95.960, 145.720], ["M9", 85.160, 133.720], ["M9", 85.160, 139.720], ["M9", 85.160, 145.720], ["M9", 117.560, 8.720], ["M9", 117.560, 14.720], ["M9", 117.560, 20.720], ["M9", 117.560, 58.720], ["M9", 117.560, 64.720], ["M9", 117.560, 70.720], ["M9", 117.560, 108.720], ["M9", 117.560, 114.720], ["M9", 117.560, 120.720], ["M9", 139.160, 33.720], ["M9", 139.160, 39.720], ["M9", 139.160, 45.720], ["M9", 139.160, 83.720], ["M9", 139.160, 89.720], ["M9", 139.160, 95.720], ["M9", 139.160, 133.720], ["M9", 139.160, 139.720], ["M9", 139.160, 145.720], ["M9", 171.560, 8.720], ["M9", 171.560, 14.720], ["M9", 171.560, 20.720], ["M9", 160.760, 8.720], ["M9", 160.760, 14.720], ["M9", 160.760, 20.720], ["M9", 171.560, 58.720], ["M9", 171.560, 64.720], ["M9", 171.560, 70.720], ["M9", 160.760, 58.720], ["M9", 160.760, 64.720], ["M9", 160.760, 70.720], ["M9", 171.560, 108.720], ["M9", 171.560, 114.720], ["M9", 171.560, 120.720], ["M9", 160.760, 108.720], ["M9", 160.760, 114.720], ["M9", 160.760, 120.720], ["M9", 193.160, 33.720], ["M9", 193.160, 39.720], ["M9", 193.160, 45.720], ["M9", 182.360, 33.720], ["M9", 182.360, 39.720], ["M9", 182.360, 45.720], ["M9", 193.160, 83.720], ["M9", 193.160, 89.720], ["M9", 193.160, 95.720], ["M9", 182.360, 83.720], ["M9", 182.360, 89.720], ["M9", 182.360, 95.720], ["M9", 193.160, 133.720], ["M9", 193.160, 139.720], ["M9", 193.160, 145.720], ["M9", 182.360, 133.720], ["M9", 182.360, 139.720], ["M9", 182.360, 145.720], ["M9", 214.760, 8.720], ["M9", 214.760, 14.720], ["M9", 214.760, 20.720], ["M9", 214.760, 58.720], ["M9", 214.760, 64.720], ["M9", 214.760, 70.720], ["M9", 214.760, 108.720], ["M9", 214.760, 114.720], ["M9", 214.760, 120.720]]
-sources.VSS = [["M9", 14.960, 33.720], ["M9", 14.960, 39.720], ["M9", 14.960, 45.720], ["M9", 14.960, 83.720], ["M9", 14.960, 89.720], ["M9", 14.960, 95.720], ["M9", 14.960, 133.720], ["M9", 14.960, 139.720], ["M9", 14.960, 145.720], ["M9", 47.360, 8.720], ["M9", 47.360, 14.720], ["M9", 47.360, 20.720], ["M9", 36.560, 8.720], ["M9", 36.560, 14.720], ["M9", 36.560, 20.720], ["M9", 47.360, 58.720], ["M9", 47.360, 64.720], ["M9", 47.360, 70.720], ["M9", 36.560, 58.720], ["M9", 36.560, 64.720], ["M9", 36.560, 70.720], ["M9", 47.360, 108.720], ["M9", 47.360, 114.720], ["M9", 47.360, 120.720], ["M9", 36.560, 108.720], ["M9", 36.560, 114.720], ["M9", 36.560, 120.720], ["M9", 68.960, 33.720], ["M9", 68.960, 39.720], ["M9", 68.960, 45.720], ["M9", 58.160, 33.720], ["M9", 58.160, 39.720], ["M9", 58.160, 45.720], ["M9", 68.960, 83.720], ["M9", 68.960, 89.720], ["M9", 68.960, 95.720], ["M9", 58.160, 83.720], ["M9", 58.160, 89.720], ["M9", 58.160, 95.720], ["M9", 68.960, 133.720], ["M9", 68.960, 139.720], ["M9", 68.960, 145.720], ["M9", 58.160, 133.720], ["M9", 58.160, 139.720], ["M9", 58.160, 145.720], ["M9", 90.560, 8.720], ["M9", 90.560, 14.720], ["M9", 90.560, 20.720], ["M9", 90.560, 58.720], ["M9", 90.560, 64.720], ["M9", 90.560, 70.720], ["M9", 90.560, 108.720], ["M9", 90.560, 114.720], ["M9", 90.560, 120.720], ["M9", 112.160, 33.720], ["M9", 112.160, 39.720], ["M9", 112.160, 45.720], ["M9", 112.160, 83.720], ["M9", 112.160, 89.720], ["M9", 112.160, 95.720], ["M9", 112.160, 133.720], ["M9", 112.160, 139.720], ["M9", 112.160, 145.720], ["M9", 144.560, 8.720], ["M9", 144.560, 14.720], ["M9", 144.560, 20.720], ["M9", 133.760, 8.720], ["M9", 133.760, 14.720], ["M9", 133.760, 20.720], ["M9", 144.560, 58.720], ["M9", 144.560, 64.720], ["M9", 144.560, 70.720], ["M9", 133.760, 58.720], ["M9", 133.760, 64.720], ["M9", 133.760, 70.720], ["M9", 144.560, 108.720], ["M9", 144.560, 114.720], ["M9", 144.560, 120.720], ["M9", 133.760, 108.720], ["M9", 133.760, 114.720], ["M9", 133.760, 120.720], ["M9", 166.160, 33.720], ["M9", 166.160, 39.720], ["M9", 166.160, 45.720], ["M9", 166.160, 83.720], ["M9", 166.160, 89.720], ["M9", 166.160, 95.720], ["M9", 166.160, 133.720], ["M9", 166.160, 139.720], ["M9", 166.160, 145.720], ["M9", 187.760, 8.720], ["M9", 187.760, 14.720], ["M9", 187.760, 20.720], ["M9", 187.760, 58.720], ["M9", 187.760, 64.720], ["M9", 187.760, 70.720], ["M9", 187.760, 108.720], ["M9", 187.760, 114.720], ["M9", 187.760, 120.720], ["M9", 220.160, 33.720], ["M9", 220.160, 39.720], ["M9", 220.160, 45.720], ["M9", 209.360, 33.720], ["M9", 209.360, 39.720], ["M9", 209.360, 45.720], ["M9", 220.160, 83.720], ["M9", 220.160, 89.720], ["M9", 220.160, 95.720], ["M9", 209.360, 83.720], ["M9", 209.360, 89.720], ["M9", 209.360, 95.720], ["M9", 220.160, 133.720], ["M9", 220.160, 139.720], ["M9", 220.160, 145.720], ["M9", 209.360, 133.720], ["M9", 209.360, 139.720], ["M9", 209.360, 145.720]]
+sources.VDD = [["M9", 20.360, 11.960], ["M9", 20.360, 17.960], ["M9", 20.360, 23.960], ["M9", 20.360, 61.960], ["M9", 20.360, 67.960], ["M9", 20.360, 73.960], ["M9", 20.360, 111.960], ["M9", 20.360, 117.960], ["M9", 20.360, 123.960], ["M9", 52.760, 36.960], ["M9", 52.760, 42.960], ["M9", 52.760, 48.960], ["M9", 41.960, 36.960], ["M9", 41.960, 42.960], ["M9", 41.960, 48.960], ["M9", 52.760, 86.960], ["M9", 52.760, 92.960], ["M9", 52.760, 98.960], ["M9", 41.960, 86.960], ["M9", 41.960, 92.960], ["M9", 41.960, 98.960], ["M9", 52.760, 136.960], ["M9", 52.760, 142.960], ["M9", 52.760, 148.960], ["M9", 41.960, 136.960], ["M9", 41.960, 142.960], ["M9", 41.960, 148.960], ["M9", 74.360, 11.960], ["M9", 74.360, 17.960], ["M9", 74.360, 23.960], ["M9", 63.560, 11.960], ["M9", 63.560, 17.960], ["M9", 63.560, 23.960], ["M9", 74.360, 61.960], ["M9", 74.360, 67.960], ["M9", 74.360, 73.960], ["M9", 63.560, 61.960], ["M9", 63.560, 67.960], ["M9", 63.560, 73.960], ["M9", 74.360, 111.960], ["M9", 74.360, 117.960], ["M9", 74.360, 123.960], ["M9", 63.560, 111.960], ["M9", 63.560, 117.960], ["M9", 63.560, 123.960], ["M9", 95.960, 36.960], ["M9", 95.960, 42.960], ["M9", 95.960, 48.960], ["M9", 95.960, 86.960], ["M9", 95.960, 92.960], ["M9", 95.960, 98.960], ["M9", 95.960, 136.960], ["M9", 95.960, 142.960], ["M9", 95.960, 148.960], ["M9", 117.560, 11.960], ["M9", 117.560, 17.960], ["M9", 117.560, 23.960], ["M9", 117.560, 61.960], ["M9", 117.560, 67.960], ["M9", 117.560, 73.960], ["M9", 117.560, 111.960], ["M9", 117.560, 117.960], ["M9", 117.560, 123.960], ["M9", 149.960, 36.960], ["M9", 149.960, 42.960], ["M9", 149.960, 48.960], ["M9", 139.160, 36.960], ["M9", 139.160, 42.960], ["M9", 139.160, 48.960], ["M9", 149.960, 86.960], ["M9", 149.960, 92.960], ["M9", 149.960, 98.960], ["M9", 139.160, 86.960], ["M9", 139.160, 92.960], ["M9", 139.160, 98.960], ["M9", 149.960, 136.960], ["M9", 149.960, 142.960], ["M9", 149.960, 148.960], ["M9", 139.160, 136.960], ["M9", 139.160, 142.960], ["M9", 139.160, 148.960], ["M9", 171.560, 11.960], ["M9", 171.560, 17.960], ["M9", 171.560, 23.960], ["M9", 171.560, 61.960], ["M9", 171.560, 67.960], ["M9", 171.560, 73.960], ["M9", 171.560, 111.960], ["M9", 171.560, 117.960], ["M9", 171.560, 123.960], ["M9", 193.160, 36.960], ["M9", 193.160, 42.960], ["M9", 193.160, 48.960], ["M9", 193.160, 86.960], ["M9", 193.160, 92.960], ["M9", 193.160, 98.960], ["M9", 193.160, 136.960], ["M9", 193.160, 142.960], ["M9", 193.160, 148.960], ["M9", 225.560, 11.960], ["M9", 225.560, 17.960], ["M9", 225.560, 23.960], ["M9", 214.760, 11.960], ["M9", 214.760, 17.960], ["M9", 214.760, 23.960], ["M9", 225.560, 61.960], ["M9", 225.560, 67.960], ["M9", 225.560, 73.960], ["M9", 214.760, 61.960], ["M9", 214.760, 67.960], ["M9", 214.760, 73.960], ["M9", 225.560, 111.960], ["M9", 225.560, 117.960], ["M9", 225.560, 123.960], ["M9", 214.760, 111.960], ["M9", 214.760, 117.960], ["M9", 214.760, 123.960]]
+sources.VSS = [["M9", 25.760, 36.960], ["M9", 25.760, 42.960], ["M9", 25.760, 48.960], ["M9", 14.960, 36.960], ["M9", 14.960, 42.960], ["M9", 14.960, 48.960], ["M9", 25.760, 86.960], ["M9", 25.760, 92.960], ["M9", 25.760, 98.960], ["M9", 14.960, 86.960], ["M9", 14.960, 92.960], ["M9", 14.960, 98.960], ["M9", 25.760, 136.960], ["M9", 25.760, 142.960], ["M9", 25.760, 148.960], ["M9", 14.960, 136.960], ["M9", 14.960, 142.960], ["M9", 14.960, 148.960], ["M9", 47.360, 11.960], ["M9", 47.360, 17.960], ["M9", 47.360, 23.960], ["M9", 47.360, 61.960], ["M9", 47.360, 67.960], ["M9", 47.360, 73.960], ["M9", 47.360, 111.960], ["M9", 47.360, 117.960], ["M9", 47.360, 123.960], ["M9", 68.960, 36.960], ["M9", 68.960, 42.960], ["M9", 68.960, 48.960], ["M9", 68.960, 86.960], ["M9", 68.960, 92.960], ["M9", 68.960, 98.960], ["M9", 68.960, 136.960], ["M9", 68.960, 142.960], ["M9", 68.960, 148.960], ["M9", 101.360, 11.960], ["M9", 101.360, 17.960], ["M9", 101.360, 23.960], ["M9", 90.560, 11.960], ["M9", 90.560, 17.960], ["M9", 90.560, 23.960], ["M9", 101.360, 61.960], ["M9", 101.360, 67.960], ["M9", 101.360, 73.960], ["M9", 90.560, 61.960], ["M9", 90.560, 67.960], ["M9", 90.560, 73.960], ["M9", 101.360, 111.960], ["M9", 101.360, 117.960], ["M9", 101.360, 123.960], ["M9", 90.560, 111.960], ["M9", 90.560, 117.960], ["M9", 90.560, 123.960], ["M9", 122.960, 36.960], ["M9", 122.960, 42.960], ["M9", 122.960, 48.960], ["M9", 112.160, 36.960], ["M9", 112.160, 42.960], ["M9", 112.160, 48.960], ["M9", 122.960, 86.960], ["M9", 122.960, 92.960], ["M9", 122.960, 98.960], ["M9", 112.160, 86.960], ["M9", 112.160, 92.960], ["M9", 112.160, 98.960], ["M9", 122.960, 136.960], ["M9", 122.960, 142.960], ["M9", 122.960, 148.960], ["M9", 112.160, 136.960], ["M9", 112.160, 142.960], ["M9", 112.160, 148.960], ["M9", 144.560, 11.960], ["M9", 144.560, 17.960], ["M9", 144.560, 23.960], ["M9", 144.560, 61.960], ["M9", 144.560, 67.960], ["M9", 144.560, 73.960], ["M9", 144.560, 111.960], ["M9", 144.560, 117.960], ["M9", 144.560, 123.960], ["M9", 176.960, 36.960], ["M9", 176.960, 42.960], ["M9", 176.960, 48.960], ["M9", 166.160, 36.960], ["M9", 166.160, 42.960], ["M9", 166.160, 48.960], ["M9", 176.960, 86.960], ["M9", 176.960, 92.960], ["M9", 176.960, 98.960], ["M9", 166.160, 86.960], ["M9", 166.160, 92.960], ["M9", 166.160, 98.960], ["M9", 176.960, 136.960], ["M9", 176.960, 142.960], ["M9", 176.960, 148.960], ["M9", 166.160, 136.960], ["M9", 166.160, 142.960], ["M9", 166.160, 148.960], ["M9", 198.560, 11.960], ["M9", 198.560, 17.960], ["M9", 198.560, 23.960], ["M9", 187.760, 11.960], ["M9", 187.760, 17.960], ["M9", 187.760, 23.960], ["M9", 198.560, 61.960], ["M9", 198.560, 67.960], ["M9", 198.560, 73.960], ["M9", 187.760, 61.960], ["M9", 187.760, 67.960], ["M9", 187.760, 73.960], ["M9", 198.560, 111.960], ["M9", 198.560, 117.960], ["M9", 198.560, 123.960], ["M9", 187.760, 111.960], ["M9", 187.760, 117.960], ["M9", 187.760, 123.960], ["M9", 220.160, 36.960], ["M9", 220.160, 42.960], ["M9", 220.160, 48.960], ["M9", 220.160, 86.960], ["M9", 220.160, 92.960], ["M9", 220.160, 98.960], ["M9", 220.160, 136.960], ["M9", 220.160, 142.960], ["M9", 220.160, 148.960]]
 
 # STRUCTURE
 

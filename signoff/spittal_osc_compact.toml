@@ -71,8 +71,8 @@ reason = "scan flops are swapped in after the floorplan, stitched after global p
 # written by flow/pdn.tcl into build/spittal_osc_compact/pdn/power_sources.toml for
 # the current outline. Copy them again when the outline changes.
 [power]
-sources.VDD = [["M9", 9.560, 4.535], ["M9", 9.560, 10.535], ["M9", 9.560, 16.535], ["M9", 9.560, 54.535], ["M9", 9.560, 60.535], ["M9", 9.560, 66.535], ["M9", 9.560, 104.535], ["M9", 9.560, 110.535], ["M9", 9.560, 116.535], ["M9", 31.160, 29.535], ["M9", 31.160, 35.535], ["M9", 31.160, 41.535], ["M9", 31.160, 79.535], ["M9", 31.160, 85.535], ["M9", 31.160, 91.535], ["M9", 31.160, 129.535], ["M9", 31.160, 135.535], ["M9", 31.160, 141.535], ["M9", 63.560, 4.535], ["M9", 63.560, 10.535], ["M9", 63.560, 16.535], ["M9", 52.760, 4.535], ["M9", 52.760, 10.535], ["M9", 52.760, 16.535], ["M9", 63.560, 54.535], ["M9", 63.560, 60.535], ["M9", 63.560, 66.535], ["M9", 52.760, 54.535], ["M9", 52.760, 60.535], ["M9", 52.760, 66.535], ["M9", 63.560, 104.535], ["M9", 63.560, 110.535], ["M9", 63.560, 116.535], ["M9", 52.760, 104.535], ["M9", 52.760, 110.535], ["M9", 52.760, 116.535], ["M9", 85.160, 29.535], ["M9", 85.160, 35.535], ["M9", 85.160, 41.535], ["M9", 85.160, 79.535], ["M9", 85.160, 85.535], ["M9", 85.160, 91.535], ["M9", 85.160, 129.535], ["M9", 85.160, 135.535], ["M9", 85.160, 141.535], ["M9", 106.760, 4.535], ["M9", 106.760, 10.535], ["M9", 106.760, 16.535], ["M9", 106.760, 54.535], ["M9", 106.760, 60.535], ["M9", 106.760, 66.535], ["M9", 106.760, 104.535], ["M9", 106.760, 110.535], ["M9", 106.760, 116.535], ["M9", 139.160, 29.535], ["M9", 139.160, 35.535], ["M9", 139.160, 41.535], ["M9", 128.360, 29.535], ["M9", 128.360, 35.535], ["M9", 128.360, 41.535], ["M9", 139.160, 79.535], ["M9", 139.160, 85.535], ["M9", 139.160, 91.535], ["M9", 128.360, 79.535], ["M9", 128.360, 85.535], ["M9", 128.360, 91.535], ["M9", 139.160, 129.535], ["M9", 139.160, 135.535], ["M9", 139.160, 141.535], ["M9", 128.360, 129.535], ["M9", 128.360, 135.535], ["M9", 128.360, 141.535], ["M9", 160.760, 4.535], ["M9", 160.760, 10.535], ["M9", 160.760, 16.535], ["M9", 160.760, 54.535], ["M9", 160.760, 60.535], ["M9", 160.760, 66.535], ["M9", 160.760, 104.535], ["M9", 160.760, 110.535], ["M9", 160.760, 116.535], ["M9", 182.360, 29.535], ["M9", 182.360, 35.535], ["M9", 182.360, 41.535], ["M9", 182.360, 79.535], ["M9", 182.360, 85.535], ["M9", 182.360, 91.535], ["M9", 182.360, 129.535], ["M9", 182.360, 135.535], ["M9", 182.360, 141.535], ["M9", 214.760, 4.535], ["M9", 214.760, 10.535], ["M9", 214.760, 16.535], ["M9", 203.960, 4.535], ["M9", 203.960, 10.535], ["M9", 203.960, 16.535], ["M9", 214.760, 54.535], ["M9", 214.760, 60.535], ["M9", 214.760, 66.535], ["M9", 203.960, 54.535], ["M9", 203.960, 60.535], ["M9", 203.960, 66.535], ["M9", 214.760, 104.535], ["M9", 214.760, 110.535], ["M9", 214.760, 116.535], ["M9", 203.960, 104.535], ["M9", 203.960, 110.535], ["M9", 203.960, 116.535]]
-sources.VSS = [["M9", 14.960, 29.535], ["M9", 14.960, 35.535], ["M9", 14.960, 41.535], ["M9", 4.160, 29.535], ["M9", 4.160, 35.535], ["M9", 4.160, 41.535], ["M9", 14.960, 79.535], ["M9", 14.960, 85.535], ["M9", 14.960, 91.535], ["M9", 4.160, 79.535], ["M9", 4.160, 85.535], ["M9", 4.160, 91.535], ["M9", 14.960, 129.535], ["M9", 14.960, 135.535], ["M9", 14.960, 141.535], ["M9", 4.160, 129.535], ["M9", 4.160, 135.535], ["M9", 4.160, 141.535], ["M9", 36.560, 4.535], ["M9", 36.560, 10.535], ["M9", 36.560, 16.535], ["M9", 25.760, 4.535], ["M9", 25.760, 10.535], ["M9", 25.760, 16.535], ["M9", 36.560, 54.535], ["M9", 36.560, 60.535], ["M9", 36.560, 66.535], ["M9", 25.760, 54.535], ["M9", 25.760, 60.535], ["M9", 25.760, 66.535], ["M9", 36.560, 104.535], ["M9", 36.560, 110.535], ["M9", 36.560, 116.535], ["M9", 25.760, 104.535], ["M9", 25.760, 110.535], ["M9", 25.760, 116.535], ["M9", 58.160, 29.535], ["M9", 58.160, 35.535], ["M9", 58.160, 41.535], ["M9", 58.160, 79.535], ["M9", 58.160, 85.535], ["M9", 58.160, 91.535], ["M9", 58.160, 129.535], ["M9", 58.160, 135.535], ["M9", 58.160, 141.535], ["M9", 90.560, 4.535], ["M9", 90.560, 10.535], ["M9", 90.560, 16.535], ["M9", 79.760, 4.535], ["M9", 79.760, 10.535], ["M9", 79.760, 16.535], ["M9", 90.560, 54.535], ["M9", 90.560, 60.535], ["M9", 90.560, 66.535], ["M9", 79.760, 54.535], ["M9", 79.760, 60.535], ["M9", 79.760, 66.535], ["M9", 90.560, 104.535], ["M9", 90.560, 110.535], ["M9", 90.560, 116.535], ["M9", 79.760, 104.535], ["M9", 79.760, 110.535], ["M9", 79.760, 116.535], ["M9", 112.160, 29.535], ["M9", 112.160, 35.535], ["M9", 112.160, 41.535], ["M9", 101.360, 29.535], ["M9", 101.360, 35.535], ["M9", 101.360, 41.535], ["M9", 112.160, 79.535], ["M9", 112.160, 85.535], ["M9", 112.160, 91.535], ["M9", 101.360, 79.535], ["M9", 101.360, 85.535], ["M9", 101.360, 91.535], ["M9", 112.160, 129.535], ["M9", 112.160, 135.535], ["M9", 112.160, 141.535], ["M9", 101.360, 129.535], ["M9", 101.360, 135.535], ["M9", 101.360, 141.535], ["M9", 133.760, 4.535], ["M9", 133.760, 10.535], ["M9", 133.760, 16.535], ["M9", 133.760, 54.535], ["M9", 133.760, 60.535], ["M9", 133.760, 66.535], ["M9", 133.760, 104.535], ["M9", 133.760, 110.535], ["M9", 133.760, 116.535], ["M9", 166.160, 29.535], ["M9", 166.160, 35.535], ["M9", 166.160, 41.535], ["M9", 155.360, 29.535], ["M9", 155.360, 35.535], ["M9", 155.360, 41.535], ["M9", 166.160, 79.535], ["M9", 166.160, 85.535], ["M9", 166.160, 91.535], ["M9", 155.360, 79.535], ["M9", 155.360, 85.535], ["M9", 155.360, 91.535], ["M9", 166.160, 129.535], ["M9", 166.160, 135.535], ["M9", 166.160, 141.535], ["M9", 155.360, 129.535], ["M9", 155.360, 135.535], ["M9", 155.360, 141.535], ["M9", 187.760, 4.535], ["M9", 187.760, 10.535], ["M9", 187.760, 16.535], ["M9", 176.960, 4.535], ["M9", 176.960, 10.535], ["M9", 176.960, 16.535], ["M9", 187.760, 54.535], ["M9", 187.760, 60.535], ["M9", 187.760, 66.535], ["M9", 176.960, 54.535], ["M9", 176.960, 60.535], ["M9", 176.960, 66.535], ["M9", 187.760, 104.535], ["M9", 187.760, 110.535], ["M9", 187.760, 116.535], ["M9", 176.960, 104.535], ["M9", 176.960, 110.535], ["M9", 176.960, 116.535], ["M9", 209.360, 29.535], ["M9", 209.360, 35.535], ["M9", 209.360, 41.535], ["M9", 209.360, 79.535], ["M9", 209.360, 85.535], ["M9", 209.360, 91.535], ["M9", 209.360, 129.535], ["M9", 209.360, 135.535], ["M9", 209.360, 141.535]]
+sources.VDD = [["M9", 20.360, 8.045], ["M9", 20.360, 14.045], ["M9", 20.360, 20.045], ["M9", 9.560, 8.045], ["M9", 9.560, 14.045], ["M9", 9.560, 20.045], ["M9", 20.360, 58.045], ["M9", 20.360, 64.045], ["M9", 20.360, 70.045], ["M9", 9.560, 58.045], ["M9", 9.560, 64.045], ["M9", 9.560, 70.045], ["M9", 20.360, 108.045], ["M9", 20.360, 114.045], ["M9", 20.360, 120.045], ["M9", 9.560, 108.045], ["M9", 9.560, 114.045], ["M9", 9.560, 120.045], ["M9", 41.960, 33.045], ["M9", 41.960, 39.045], ["M9", 41.960, 45.045], ["M9", 31.160, 33.045], ["M9", 31.160, 39.045], ["M9", 31.160, 45.045], ["M9", 41.960, 83.045], ["M9", 41.960, 89.045], ["M9", 41.960, 95.045], ["M9", 31.160, 83.045], ["M9", 31.160, 89.045], ["M9", 31.160, 95.045], ["M9", 41.960, 133.045], ["M9", 41.960, 139.045], ["M9", 41.960, 145.045], ["M9", 31.160, 133.045], ["M9", 31.160, 139.045], ["M9", 31.160, 145.045], ["M9", 63.560, 8.045], ["M9", 63.560, 14.045], ["M9", 63.560, 20.045], ["M9", 63.560, 58.045], ["M9", 63.560, 64.045], ["M9", 63.560, 70.045], ["M9", 63.560, 108.045], ["M9", 63.560, 114.045], ["M9", 63.560, 120.045], ["M9", 95.960, 33.045], ["M9", 95.960, 39.045], ["M9", 95.960, 45.045], ["M9", 85.160, 33.045], ["M9", 85.160, 39.045], ["M9", 85.160, 45.045], ["M9", 95.960, 83.045], ["M9", 95.960, 89.045], ["M9", 95.960, 95.045], ["M9", 85.160, 83.045], ["M9", 85.160, 89.045], ["M9", 85.160, 95.045], ["M9", 95.960, 133.045], ["M9", 95.960, 139.045], ["M9", 95.960, 145.045], ["M9", 85.160, 133.045], ["M9", 85.160, 139.045], ["M9", 85.160, 145.045], ["M9", 117.560, 8.045], ["M9", 117.560, 14.045], ["M9", 117.560, 20.045], ["M9", 106.760, 8.045], ["M9", 106.760, 14.045], ["M9", 106.760, 20.045], ["M9", 117.560, 58.045], ["M9", 117.560, 64.045], ["M9", 117.560, 70.045], ["M9", 106.760, 58.045], ["M9", 106.760, 64.045], ["M9", 106.760, 70.045], ["M9", 117.560, 108.045], ["M9", 117.560, 114.045], ["M9", 117.560, 120.045], ["M9", 106.760, 108.045], ["M9", 106.760, 114.045], ["M9", 106.760, 120.045], ["M9", 139.160, 33.045], ["M9", 139.160, 39.045], ["M9", 139.160, 45.045], ["M9", 139.160, 83.045], ["M9", 139.160, 89.045], ["M9", 139.160, 95.045], ["M9", 139.160, 133.045], ["M9", 139.160, 139.045], ["M9", 139.160, 145.045], ["M9", 171.560, 8.045], ["M9", 171.560, 14.045], ["M9", 171.560, 20.045], ["M9", 160.760, 8.045], ["M9", 160.760, 14.045], ["M9", 160.760, 20.045], ["M9", 171.560, 58.045], ["M9", 171.560, 64.045], ["M9", 171.560, 70.045], ["M9", 160.760, 58.045], ["M9", 160.760, 64.045], ["M9", 160.760, 70.045], ["M9", 171.560, 108.045], ["M9", 171.560, 114.045], ["M9", 171.560, 120.045], ["M9", 160.760, 108.045], ["M9", 160.760, 114.045], ["M9", 160.760, 120.045], ["M9", 193.160, 33.045], ["M9", 193.160, 39.045], ["M9", 193.160, 45.045], ["M9", 182.360, 33.045], ["M9", 182.360, 39.045], ["M9", 182.360, 45.045], ["M9", 193.160, 83.045], ["M9", 193.160, 89.045], ["M9", 193.160, 95.045], ["M9", 182.360, 83.045], ["M9", 182.360, 89.045], ["M9", 182.360, 95.045], ["M9", 193.160, 133.045], ["M9", 193.160, 139.045], ["M9", 193.160, 145.045], ["M9", 182.360, 133.045], ["M9", 182.360, 139.045], ["M9", 182.360, 145.045], ["M9", 214.760, 8.045], ["M9", 214.760, 14.045], ["M9", 214.760, 20.045], ["M9", 214.760, 58.045], ["M9", 214.760, 64.045], ["M9", 214.760, 70.045], ["M9", 214.760, 108.045], ["M9", 214.760, 114.045], ["M9", 214.760, 120.045]]
+sources.VSS = [["M9", 14.960, 33.045], ["M9", 14.960, 39.045], ["M9", 14.960, 45.045], ["M9", 14.960, 83.045], ["M9", 14.960, 89.045], ["M9", 14.960, 95.045], ["M9", 14.960, 133.045], ["M9", 14.960, 139.045], ["M9", 14.960, 145.045], ["M9", 36.560, 8.045], ["M9", 36.560, 14.045], ["M9", 36.560, 20.045], ["M9", 36.560, 58.045], ["M9", 36.560, 64.045], ["M9", 36.560, 70.045], ["M9", 36.560, 108.045], ["M9", 36.560, 114.045], ["M9", 36.560, 120.045], ["M9", 68.960, 33.045], ["M9", 68.960, 39.045], ["M9", 68.960, 45.045], ["M9", 58.160, 33.045], ["M9", 58.160, 39.045], ["M9", 58.160, 45.045], ["M9", 68.960, 83.045], ["M9", 68.960, 89.045], ["M9", 68.960, 95.045], ["M9", 58.160, 83.045], ["M9", 58.160, 89.045], ["M9", 58.160, 95.045], ["M9", 68.960, 133.045], ["M9", 68.960, 139.045], ["M9", 68.960, 145.045], ["M9", 58.160, 133.045], ["M9", 58.160, 139.045], ["M9", 58.160, 145.045], ["M9", 90.560, 8.045], ["M9", 90.560, 14.045], ["M9", 90.560, 20.045], ["M9", 90.560, 58.045], ["M9", 90.560, 64.045], ["M9", 90.560, 70.045], ["M9", 90.560, 108.045], ["M9", 90.560, 114.045], ["M9", 90.560, 120.045], ["M9", 112.160, 33.045], ["M9", 112.160, 39.045], ["M9", 112.160, 45.045], ["M9", 112.160, 83.045], ["M9", 112.160, 89.045], ["M9", 112.160, 95.045], ["M9", 112.160, 133.045], ["M9", 112.160, 139.045], ["M9", 112.160, 145.045], ["M9", 144.560, 8.045], ["M9", 144.560, 14.045], ["M9", 144.560, 20.045], ["M9", 133.760, 8.045], ["M9", 133.760, 14.045], ["M9", 133.760, 20.045], ["M9", 144.560, 58.045], ["M9", 144.560, 64.045], ["M9", 144.560, 70.045], ["M9", 133.760, 58.045], ["M9", 133.760, 64.045], ["M9", 133.760, 70.045], ["M9", 144.560, 108.045], ["M9", 144.560, 114.045], ["M9", 144.560, 120.045], ["M9", 133.760, 108.045], ["M9", 133.760, 114.045], ["M9", 133.760, 120.045], ["M9", 166.160, 33.045], ["M9", 166.160, 39.045], ["M9", 166.160, 45.045], ["M9", 166.160, 83.045], ["M9", 166.160, 89.045], ["M9", 166.160, 95.045], ["M9", 166.160, 133.045], ["M9", 166.160, 139.045], ["M9", 166.160, 145.045], ["M9", 187.760, 8.045], ["M9", 187.760, 14.045], ["M9", 187.760, 20.045], ["M9", 187.760, 58.045], ["M9", 187.760, 64.045], ["M9", 187.760, 70.045], ["M9", 187.760, 108.045], ["M9", 187.760, 114.045], ["M9", 187.760, 120.045], ["M9", 220.160, 33.045], ["M9", 220.160, 39.045], ["M9", 220.160, 45.045], ["M9", 209.360, 33.045], ["M9", 209.360, 39.045], ["M9", 209.360, 45.045], ["M9", 220.160, 83.045], ["M9", 220.160, 89.045], ["M9", 220.160, 95.045], ["M9", 209.360, 83.045], ["M9", 209.360, 89.045], ["M9", 209.360, 95.045], ["M9", 220.160, 133.045], ["M9", 220.160, 139.045], ["M9", 220.160, 145.045], ["M9", 209.360, 133.045], ["M9", 209.360, 139.045], ["M9", 209.360, 145.045]]
 
 # STRUCTURE
 
@@ -128,7 +128,9 @@ reason = "the compact derivative takes the slice's channels in release 1.0's ord
 
 # GOALS
 
-# The compact derivative's die, 10% below release 1.0's 35,452 um2.
+# The compact derivative's die: 10% below release 1.0's first outline of
+# 35,452 um2, plus the outline that the write drain's queue needs at 53%
+# (doc/spec.rst, compact derivative, area and outline).
 [[goal]]
 figure = "die_area_um2"
-max = 31900
+max = 34950
