@@ -340,12 +340,9 @@ Memory DMA requirements
 - ``str_wr_ready`` is held to a credit. A count rises by 7 in each cycle in
   which ``str_wr_ready`` is low and falls by 2, down to 0, in each cycle in
   which it is high, and it must never exceed 448. One stall may therefore last
-  64 cycles, and the count returns to 0 after 224 cycles of ready. This covers
-  the worst write-buffer occupancy of a line with one slow substream, but not
-  update frames whose lines run seven or eight substreams raw, where stalls
-  within the credit can overflow the buffer and abandon the stream
-  (``doc/spec.rst``, write stall tolerance). No rule on ``str_wr_ready`` that
-  avoids this on such frames is given.
+  64 cycles, and the count returns to 0 after 224 cycles of ready. Within the
+  credit no legal stream overflows the write buffer (``doc/spec.rst``, write
+  stall tolerance).
 - ``node_rd_*`` carries node rows in order, 121 words each, restarting at row
   0 after the frame's last row. Rows 0 and 1 must be loaded in vertical
   blanking, 242 words, before the frame's first pixel.

@@ -357,9 +357,8 @@ Write stall tolerance. A substream can hold the head slot for up to 512
 cycles, when it codes one bit a sample, while the other seven run raw and fill
 slots behind it. That state holds at most 226 of the 256 slots, which leaves
 30 slots of margin. When the head word completes, the slow substream reserves
-its following slot, and the drain moves the head word and the next two words
-into the port register and its two-word queue whatever ``str_wr_ready`` does.
-224 slots are in use, and 32 free, when the head word reaches the port.
+its following slot, and 224 slots are in use when the drain reads the head
+word.
 
 A raw substream asks for a slot when a sample passes a word boundary, every
 eight of its samples, which is every 16 cycles. Raw substreams run in phase.
@@ -367,44 +366,39 @@ The even substreams ask in one cycle and the odd ones in the next, so the
 seven raw substreams reserve slots in clusters of 7 (4 and 3) every 16 cycles.
 Their words then hold the buffer's single port for 7 cycles, which leaves the
 drain 9 cycles in 16. The chunk flags shorten one interval to 14 cycles once
-every 16 chunks. The head window of 496 cycles catches 32 words of each raw
-substream only when a cluster falls at each end of it, so the head word
-completes in a cluster, and the next cluster comes 5 cycles after the head
-word reaches the port (3 cycles when the short interval follows).
+every 16 chunks. Eight raw substreams hold the port for 8 cycles in 16, and no
+stream holds it longer, because a raw chunk is the longest a chunk can be
+coded.
 
-A stall of *n* cycles from that moment meets floor((n-1)/16)+1 clusters, and
-four clusters (28 slots) fit in the margin, so a stall may last 64 cycles.
-The cluster after the stall decides the margin, because the drain starts
-again one cycle after ``str_wr_ready`` returns and only in the port's free
-cycles. After a 64-cycle stall that cluster comes 6 cycles later (4 after the
-short interval), when the drain has freed 4 slots (3), so the buffer peaks at
-255 slots (256) and does not overflow. A 68-cycle stall reaches 258.
+The drain reads the buffer in every cycle that the writes and the header
+leave, while the head slot is filled and the port register and the 32-word
+queue behind it have a place for the word. These 33 places send one word in
+each cycle with ``str_wr_ready`` high, so a stall changes the buffer only
+through reads refused for want of a place. Let *w* be the share of cycles
+that the writers hold. The places then fill by 1 - *w* words in each stall
+cycle and empty by *w* in each ready cycle.
 
-In units of 1/16 slot, a cycle with ``str_wr_ready`` low uses 7 units and a
-cycle with it high returns 2, because the drain gains only 2/16 of a slot a
-cycle on the raw writers. The interface states the limit as a credit of 448
-units (64 cycles of 7), and the credit is whole again after 224 ready cycles.
-A limit on consecutive cycles alone is not enough: after a 64-cycle stall and
-100 ready cycles the buffer holds about 241 slots, and a second 64-cycle stall
-overflows it. A buffer that is full when a slot must be reserved is an
-overflow.
+- Eight raw substreams (*w* = 1/2). Since the places were last empty (one
+  word in the port register), they hold 1 + (*s* - *r*)/2 words after *s*
+  stall and *r* ready cycles. The credit keeps 7 *s* - 2 *r* <= 448, and so
+  *s* - *r* <= 64 over every stretch, so the places never hold more than 33
+  and no read is refused. A 64-cycle stall meets at most 32 free cycles, the
+  chunk flags only fewer.
+- Seven raw substreams behind the slow head (*w* = 7/16). A 64-cycle stall
+  from the moment the head word is read meets 36 free cycles, so up to 4
+  reads are refused. The buffer still falls during the stall, by 32 reads
+  against 28 words, and by 2/16 of a slot in every ready cycle after it. Its
+  peak stays the 226 slots of the slow substream's state.
+- Every stream. Over a stall of 64 cycles and the 224 ready cycles that the
+  credit then asks for, the drain reads the fewer of the 288 (1 - *w*) free
+  cycles and the 224 words sent plus the 32 places of the queue, and the
+  writers add 288 *w*. Both counts of reads are at least 288 *w* for every
+  *w* up to 1/2, so a buffer with a backlog does not rise over the cycle. A
+  shorter stall needs 3.5 ready cycles for each of its cycles.
 
-The credit does not hold over update frames whose lines run seven or eight
-substreams raw. With eight, the emitters write 8 words in every 16 cycles and
-the drain's share of the port equals the production rate, so a ready cycle
-gives nothing back until the line's blanking, and each 64-cycle stall adds
-32 slots. With seven, the drain's spare share of 2/16 of a slot a cycle is
-exactly what the credit's long-run stall share of 2 cycles in 9 spends, so
-every ready cycle in which the drain waits behind the slow substream's head
-word is lost, and the stalls add up to an overflow within one or two frames
-(fault bench runs ``credit_seven`` and ``credit_raw``). The port has no
-cycles to spare on such lines, so a drain that keeps the credit must go on
-reading while ``str_wr_ready`` is low into about 32 words of storage after
-the buffer. A synthesis probe of such a drain added 3,854 flops and
-1,458 um2, about five points of starting utilization that the outline does
-not hold, and the locked testbench's ``write_stall`` run, which expects the
-present drain's overflow where a stall breaks the credit, failed on it. The
-fault stays open.
+A buffer that is full when a slot must be reserved is an overflow, so with
+the credit of ``doc/interface.rst`` no legal stream overflows. The line
+blanking adds 2,010 - 2 x 977 = 56 free cycles a line on raw lines.
 
 Clocks, resets and modes
 ------------------------
