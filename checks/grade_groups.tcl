@@ -228,19 +228,29 @@ if { !$routed } {
 # PORT BUDGET
 
 set ready [get_ports str_wr_ready]
+set drain_gates {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_enc\.(u_gate_out|g_queue\[[0-9]+\]\.u_gate_entry)\.} [string map {\\ {}} [$inst getName]]] \
+       && [string match ICG* [[$inst getMaster] getName]] } {
+    lappend drain_gates [get_pins [$inst getName]/ENA]
+  }
+}
+if { [llength $drain_gates] != 33 } {
+  error "found [llength $drain_gates] drain clock gates, not the port register's and the queue's 33"
+}
 lassign [worst max slow -from $ready] setup endpoint
 say ""
 say [format "str_wr_ready setup_ss %s to %s" [ps $setup] $endpoint]
-lassign [worst max slow -from $ready -to [get_pins u_enc.u_gate_queue0.u_icg/ENA]] setup endpoint
+lassign [worst max slow -from $ready -to $drain_gates] setup endpoint
 say [format "str_wr_ready setup_ss %s to %s" [ps $setup] $endpoint]
 
 # PATH REPORTS
 
 # The worst write buffer paths at either corner and the enable path of the
-# drain's gate go to the log only.
+# drain's gates go to the log only.
 report_checks -path_delay max -scenes slow -to $write_pins -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -to $write_pins -format full_clock_expanded -digits 1
-report_checks -path_delay max -scenes slow -from $ready -to [get_pins u_enc.u_gate_queue0.u_icg/ENA] \
+report_checks -path_delay max -scenes slow -from $ready -to $drain_gates \
   -format full_clock_expanded -digits 1
 
 # CLOCK GATES
@@ -283,7 +293,8 @@ say [format "register mean at SS %.1f ps" $mean]
 say [format "%-52s %9s %8s %7s %6s %8s %8s %8s  %s" gate enable_ss clk_ss offset leaves below_mean below_max buffers startpoint]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if { ![regexp {^u_enc\.u_gate_queue0\.|\.u_gate_word0\.} $name] || ![string match ICG* [[$inst getMaster] getName]] } {
+  if { ![regexp {^u_enc\.(u_gate_out|g_queue\[[0-9]+\]\.u_gate_entry)\.|\.u_gate_word0\.} $name]
+       || ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   lassign [worst max slow -to [get_pins [$inst getName]/ENA]] setup endpoint startpoint

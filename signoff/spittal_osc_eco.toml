@@ -116,62 +116,36 @@ reason = "zone sums and row index, held for at least 240 lines after the toggle 
 # The released layout is the start. Its ports, pins, outline, placement and
 # clock tree stay, with two kinds of exception. The clock tree gains the 56
 # new flops, the 2 new clock gates of the saturation count and a copy of each
-# gate. The placement loses the 334 released gates that the netlist change
-# leaves without a load:
-# 279 in the cones of the stress update's new stress (u_upd.in_stress), whose
-# adders the saturation flags now share, and 55 in the register file's read
-# data (u_regs.ack_rdata). The list is the ECO stage's removed_cells.txt.
+# gate. The placement loses the 150 released gates that the netlist change
+# leaves without a load: 108 in the cones of the stress update's new stress
+# (u_upd.in_stress), whose adders the saturation flags now share, 40 in the
+# register file's read data (u_regs.ack_rdata) and 2 in the bridge's address
+# decode. The list is the ECO stage's removed_cells.txt.
 [frozen]
 start = "build/spittal_osc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "new flops and clock gates of the saturation count join the tree, and gates of the cones that the change rebuilds are removed"
 except = [
   "u_enc.s0_sat*", "u_enc.u_sat_count.*", "u_upd.in_sat*",
-  "_068924_", "_068925_", "_069368_", "_069369_", "_069370_", "_069372_", "_069373_", "_069374_",
-  "_069406_", "_069407_", "_070271_", "_070272_", "_070518_", "_070519_", "_070520_", "_070521_",
-  "_070522_", "_070523_", "_070524_", "_070525_", "_070526_", "_070527_", "_070528_", "_070529_",
-  "_070530_", "_070531_", "_070532_", "_070533_", "_070534_", "_070535_", "_070536_", "_076181_",
-  "_076182_", "_076183_", "_076190_", "_076194_", "_076196_", "_076238_", "_076239_", "_076301_",
-  "_076302_", "_076303_", "_076305_", "_076306_", "_076307_", "_076309_", "_076310_", "_076311_",
-  "_076312_", "_076313_", "_076314_", "_076315_", "_076316_", "_076317_", "_076318_", "_076319_",
-  "_076320_", "_076324_", "_076325_", "_076326_", "_076327_", "_076329_", "_076330_", "_076331_",
-  "_076332_", "_076333_", "_076335_", "_076336_", "_076337_", "_076338_", "_076339_", "_076340_",
-  "_076341_", "_076342_", "_076343_", "_076344_", "_076345_", "_076346_", "_076347_", "_076351_",
-  "_076352_", "_076353_", "_076354_", "_076355_", "_076357_", "_076358_", "_076359_", "_076360_",
-  "_076361_", "_076362_", "_076363_", "_076364_", "_076365_", "_076366_", "_076367_", "_076368_",
-  "_076369_", "_076370_", "_076371_", "_076372_", "_076373_", "_076374_", "_076375_", "_076376_",
-  "_076377_", "_076379_", "_076380_", "_076381_", "_076382_", "_076383_", "_076384_", "_076385_",
-  "_076386_", "_076387_", "_076388_", "_076389_", "_076390_", "_076391_", "_076393_", "_076394_",
-  "_076395_", "_076397_", "_076398_", "_076399_", "_076400_", "_076401_", "_076404_", "_076405_",
-  "_076408_", "_076409_", "_076413_", "_076414_", "_076551_", "_076552_", "_076553_", "_076554_",
-  "_076555_", "_076556_", "_076557_", "_076558_", "_076559_", "_076560_", "_076561_", "_076562_",
-  "_076563_", "_076564_", "_076565_", "_076566_", "_076567_", "_076568_", "_076569_", "_076570_",
-  "_076571_", "_076572_", "_076573_", "_076574_", "_076575_", "_076576_", "_076577_", "_076578_",
-  "_076579_", "_076580_", "_076582_", "_076583_", "_076584_", "_076585_", "_076586_", "_076587_",
-  "_076588_", "_076589_", "_076590_", "_076591_", "_076592_", "_076593_", "_076594_", "_076603_",
-  "_076605_", "_076607_", "_076608_", "_076610_", "_076611_", "_076612_", "_076613_", "_076614_",
-  "_076617_", "_076618_", "_076620_", "_076621_", "_076623_", "_076624_", "_076625_", "_076626_",
-  "_076627_", "_076628_", "_076629_", "_076630_", "_076631_", "_076638_", "_076639_", "_076640_",
-  "_076641_", "_076642_", "_076643_", "_076644_", "_076645_", "_076646_", "_076647_", "_076648_",
-  "_076652_", "_076653_", "_076654_", "_076656_", "_076657_", "_076658_", "_076659_", "_076660_",
-  "_076661_", "_076662_", "_076669_", "_076671_", "_076674_", "_076675_", "_076682_", "_076685_",
-  "_076686_", "_076687_", "_076690_", "_076691_", "_076692_", "_076693_", "_076694_", "_076695_",
-  "_076696_", "_076697_", "_076698_", "_076699_", "_076700_", "_076701_", "_076702_", "_076703_",
-  "_076704_", "_076705_", "_076706_", "_076707_", "_076708_", "_076710_", "_076711_", "_076712_",
-  "_076713_", "_076714_", "_076715_", "_076716_", "_076717_", "_076718_", "_076719_", "_082677_",
-  "_083289_", "_083290_", "_093345_", "_093346_", "_093347_", "_093349_", "_093350_", "_093351_",
-  "_093356_", "_093357_", "_093358_", "_093359_", "_093360_", "_093361_", "_093362_", "_093377_",
-  "_093378_", "_093379_", "_093380_", "_093385_", "_093386_", "_093597_", "_093598_", "_093600_",
-  "_093602_", "_093603_", "_093604_", "_093606_", "_093607_", "_093698_", "_097690_", "_097693_",
-  "_097700_", "_097701_", "_097702_", "_097707_", "_097708_", "_097709_", "_097762_", "_097763_",
-  "_097781_", "_097787_", "_097788_", "_097796_", "_097797_", "_097801_", "_097804_", "_097826_",
-  "_097828_", "_097829_", "_097830_", "_097832_", "_097833_", "_097834_", "_097836_", "_097837_",
-  "_097838_", "_097842_", "_097843_", "_097844_", "_097845_", "_099627_", "_099628_", "_099629_",
-  "_099630_", "_099631_", "_099748_", "_100663_", "_100664_", "_100674_", "_102129_", "_102210_",
-  "_102256_", "_102257_", "_104100_", "_104101_", "_104106_", "_104108_", "_104109_", "_104110_",
-  "_104170_", "_106541_", "_106547_", "_106550_", "_106554_", "_106555_", "_106556_", "_106557_",
-  "_106563_", "_106600_", "_108764_", "_108765_", "_108786_", "_108787_", "rebuffer2846",
-  "remap10006", "remap10007", "remap7983",
+  "_074761_", "_074762_", "_075094_", "_075319_", "_075320_", "_075437_", "_075479_", "_075480_",
+  "_075481_", "_075482_", "_075483_", "_075484_", "_075485_", "_075486_", "_075487_", "_075488_",
+  "_075502_", "_075503_", "_075504_", "_075505_", "_075506_", "_075507_", "_075522_", "_075523_",
+  "_075524_", "_075525_", "_075526_", "_075591_", "_075612_", "_080858_", "_080943_", "_080954_",
+  "_080967_", "_081017_", "_081018_", "_081019_", "_081020_", "_081021_", "_081023_", "_081024_",
+  "_081025_", "_081026_", "_081027_", "_081028_", "_081029_", "_081031_", "_081032_", "_081033_",
+  "_081034_", "_081035_", "_081036_", "_081041_", "_081042_", "_081043_", "_081044_", "_081045_",
+  "_081046_", "_081047_", "_081048_", "_081049_", "_081051_", "_081053_", "_081054_", "_081055_",
+  "_081056_", "_081057_", "_081058_", "_081060_", "_081061_", "_081062_", "_081063_", "_081064_",
+  "_081065_", "_081066_", "_081068_", "_081069_", "_081070_", "_081071_", "_081072_", "_081074_",
+  "_081075_", "_081076_", "_081077_", "_081078_", "_081079_", "_081080_", "_081081_", "_081082_",
+  "_081083_", "_081084_", "_081085_", "_081086_", "_087369_", "_087809_", "_087850_", "_087871_",
+  "_095591_", "_095592_", "_095593_", "_095595_", "_095596_", "_095597_", "_095604_", "_095605_",
+  "_095606_", "_095608_", "_095609_", "_095610_", "_095611_", "_095612_", "_095613_", "_095614_",
+  "_095615_", "_095861_", "_095862_", "_095863_", "_095864_", "_095865_", "_095866_", "_095867_",
+  "_100112_", "_100114_", "_100115_", "_100116_", "_100117_", "_101020_", "_101024_", "_101029_",
+  "_101033_", "_101085_", "_103908_", "_103909_", "_103910_", "_103914_", "_105189_", "_105190_",
+  "_105191_", "_105192_", "_105193_", "_105194_", "_105196_", "_107341_", "_107347_", "_107353_",
+  "_107355_", "_107651_", "_107671_", "_107673_", "_111921_", "remap7539"
 ]
 
 # ECO TARGETS
@@ -182,8 +156,8 @@ except = [
 figure = "cells_moved"
 max = 0
 
-# The netlist change brings about 720 cells that no released cell computes
-# (745 on the layout of release 1.4), the size of the patch as synthesized. The released flow grew its synthesized
+# The netlist change brought 720 cells that no released cell computes on
+# release 1.0's first layout, the size of the patch as synthesized. The released flow grew its synthesized
 # netlist by 11% through repair and the clock tree, but an ECO repairs gates
 # placed beside their loads on a finished layout, so repair is allowed as many
 # cells again as the patch brings.
