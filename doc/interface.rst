@@ -293,9 +293,9 @@ Write overflow      A slot is needed while all 256 are in use. The write stream 
                     abandoned.
 Segment delay       An entry would replace one that the encoder's emitters have not
 overrun             read, because a line's entries follow the previous line's too
-                    closely. Line blanking shorter than the encoder needs with the
-                    decoder off (``doc/spec.rst``, geometry and rates) does this, and
-                    so does an underflow debt carried across a line end. The write
+                    closely. Line blanking under 23 cycles with the decoder off
+                    (``doc/spec.rst``, geometry and rates) does this, and so does
+                    an underflow debt carried across a line end. The write
                     stream is abandoned, so it is never sent wrong.
 Header mismatch     The marker or line index of a line header is wrong.
                     ``STATUS.hdr_error`` is set and the decoder stops with

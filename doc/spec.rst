@@ -28,7 +28,7 @@ Fabric clock                   250 MHz, asynchronous to the core clock
 Pixels per line                1,920, one per cycle while valid
 Line period                    about 2,010 cycles at 120 Hz, 4,020 at 60 Hz
 Line blanking, decoder on      at least 90 cycles (stall budget of a line)
-Line blanking, decoder off     at least 21 cycles in update frames (encoder)
+Line blanking, decoder off     at least 23 cycles in update frames (encoder)
 Lines per frame                ``FRAME_LINES`` register, 4,320 at reset
 Subpixels in the 48-bit word   R [11:0], G [23:12], B [35:24], W [47:36]
 Zones                          240 x 240 pixels, 8 across, 18 down
@@ -336,16 +336,47 @@ flag and the coded or raw samples of each substream into 128-bit words.
 The length pass writes each entry into the delay as it comes, and nothing
 can hold the entries back. Within a line the emitters read a segment's 64
 entries, one a cycle, no later than the next segment's entries replace them.
-At a line end they first flush the line's last words, which keeps them 16 to
-21 cycles beyond the 64 reads of the line's last segment (21 where every
-chunk ends in escapes, the most we found). Meanwhile the next line's first
-segment fills the delay, and its second segment starts to replace it 64
-cycles after it began, so the line blanking must cover the overhang and be
-at least 21 cycles. An entry that would replace one that the emitters have
-not read abandons the stream (``STATUS.wr_abort``). With the decoder on, the
-90 cycles of line blanking cover the flush, but an underflow debt carried
-across a line end can bring a line's late entries too close to the next
-line's, and then abandons the stream as well.
+At a line end they first flush the line's last words, while the next line's
+first segment fills the delay. Its second segment starts to replace it 64
+cycles after it began, so the emitters must read the next line's first entry
+in the cycle its 65th entry arrives, *n* + 1 cycles after the last read for
+*n* cycles of line blanking. They read it two cycles after ``EmitFlush3``
+passes, so the blanking must be one cycle longer than the flush. An entry
+that would replace one that the emitters have not read abandons the stream
+(``STATUS.wr_abort``).
+
+The flush ends at most 22 cycles after the last read, so the least line
+blanking with the decoder off is 23 cycles. We count from the last read:
+
+- The emitter pipeline empties in 5 cycles (``EmitTail``). The last even and
+  odd samples can each complete a word in all four contexts of their parity,
+  pending from cycles 4 and 5.
+- The write buffer's port writes one pending word a cycle, ahead of the
+  header and the drain, in round-robin order over the eight contexts. A
+  pending word is therefore written within 8 cycles, since at most one word
+  of each other context goes first.
+- A context completes words at least 8 cycles apart, because a word holds
+  128 bits and a code at most 32. The 33-bit code that carries a chunk's flag
+  allows one pair 6 cycles apart, after which later words wait in the spare
+  register only while the context completes a word every 4 samples. That
+  needs 97 bits in every 4 samples, which cannot last to the chunk's end
+  within the 513 bits a chunk holds at most, so the word of a line's last
+  sample never waits there. The even contexts are clear by cycle 12 and the
+  odd ones by cycle 13.
+- ``EmitFlush0`` and ``EmitFlush1`` pass by cycles 12 and 13, each moving
+  four partial words into the pending registers, which are clear 9 cycles
+  later. ``EmitFlush2`` then passes by cycle 21 and ``EmitFlush3`` by cycle
+  22. The words of the reserved slots that these two move need not be
+  written before the next line starts.
+
+Lines whose eight substreams all complete a word with their last sample
+reach the bound when the round robin starts at context 1, 2 or 3, because an
+even word then waits behind the four odd ones. From any other start, such as
+context 0 where a reset leaves it, the same lines need 21 cycles.
+
+With the decoder on, the 90 cycles of line blanking cover the flush, but an
+underflow debt carried across a line end can bring a line's late entries too
+close to the next line's, and then abandons the stream as well.
 
 Beside the emitters a request model runs the word-order rule on the same
 lengths. It reserves the next slot of the 256x128 write buffer for each
