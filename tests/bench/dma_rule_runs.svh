@@ -276,10 +276,25 @@
 
   // LINE BLANKING WITH THE DECODER OFF
 
-  localparam int BlankLeast = 21;
+  localparam int BlankLeast = 23;
+  localparam int BlankAfterReset = 21;               // escape-ended lines, round robin from context 0
+  localparam int InStepFrames = 16;
 
-  // The increment tables give 0 below level 3584 and 1019 above, and each chunk's last four samples step
-  // between the two. Every chunk then ends in escapes, which keeps the emitters longest at a line end.
+  // Levels that select entry high of the increment tables write stress 1019, and all others write 0
+  task automatic blank_setup(input int lines, input int high);
+    clear_stimulus();
+    standard_setup(lines, CtrlNoDecoder);
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < IncDepth; j++) begin
+        reg_write(inc_address(c, j), (j == high) ? 32'd1023 : 32'd0);
+      end
+      ensure_aging(c, 0, patterns::aging_entry(c, 0));
+    end
+    write_zone_weights(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+  endtask
+
+  // The tables give 0 below level 3584 and 1019 above, and each chunk's last four samples step between
+  // the two, so that every chunk ends in escapes
   function automatic pixel_line_t escape_end_pixels();
     pixel_line_t pixels;
     for (int x = 0; x < LinePixels; x++) begin
@@ -290,21 +305,40 @@
     return pixels;
   endfunction
 
-  task automatic run_blank_escapes();
-    for (int blank = BlankLeast; blank >= BlankLeast - 1; blank--) begin
+  // All eight substreams alike, so that every context completes its words in the same cycles. Sample n
+  // takes the other level where (n + 17) mod 10 < 2.
+  function automatic pixel_line_t in_step_pixels();
+    pixel_line_t pixels;
+    logic high;
+    high = 1'b1;
+    for (int n = 0; n < LinePixels / 2; n++) begin
+      if ((n + 17) % 10 < 2) begin
+        high = !high;
+      end
+      pixels[2 * n] = high ? {4{12'h3FF}} : 48'h0;
+      pixels[2 * n + 1] = pixels[2 * n];
+    end
+    return pixels;
+  endfunction
+
+  function automatic pixel_line_t random_pixels(input int line, input int seed);
+    pixel_line_t pixels;
+    for (int x = 0; x < LinePixels; x++) begin
+      for (int c = 0; c < 4; c++) begin
+        pixels[x][12*c +: 12] = 12'(patterns::mix(seed, line, x, c) % 1024);
+      end
+    end
+    return pixels;
+  endfunction
+
+  // Escape-ended lines, each pair after its own reset
+  task automatic blank_after_reset();
+    for (int blank = BlankAfterReset; blank >= BlankAfterReset - 1; blank--) begin
       logic aborted;
       int sent;
       string label;
-      label = $sformatf("blank %0d", blank);
-      clear_stimulus();
-      standard_setup(2, CtrlNoDecoder);
-      for (int c = 0; c < 4; c++) begin
-        for (int j = 0; j < IncDepth; j++) begin
-          reg_write(inc_address(c, j), (j == IncDepth - 1) ? 32'd1023 : 32'd0);
-        end
-        ensure_aging(c, 0, patterns::aging_entry(c, 0));
-      end
-      write_zone_weights(32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      label = $sformatf("escapes after reset, blank %0d", blank);
+      blank_setup(2, IncDepth - 1);
       for (int y = 0; y < 2; y++) begin
         frame_pixels[y] = escape_end_pixels();
       end
@@ -312,14 +346,58 @@
       wait_core(600);
       run_frame(2, LinePixels + blank);
       settle_frame(label, aborted, sent);
-      if (blank >= BlankLeast && aborted) begin
+      if (blank >= BlankAfterReset && aborted) begin
         fail($sformatf("%s: wr_abort after %s", label, sent_place(sent)));
       end
-      if (blank < BlankLeast && !aborted) begin
-        fail($sformatf("%s: no wr_abort below the least blanking", label));
+      if (blank < BlankAfterReset && !aborted) begin
+        fail($sformatf("%s: no wr_abort", label));
       end
       check_end();
     end
+  endtask
+
+  // Frames of a random line, an in-step line and a random line, with the short blanking after the
+  // in-step line only. The random line before it leaves the round robin at a start that varies from
+  // frame to frame, and the same frames run at both blankings.
+  task automatic blank_in_step(input int blank);
+    int abandoned;
+    blank_setup(3, 1);
+    abandoned = 0;
+    for (int f = 0; f < InStepFrames; f++) begin
+      logic aborted;
+      int sent;
+      string label;
+      label = $sformatf("in step, blank %0d, frame %0d", blank, f);
+      frame_pixels[0] = random_pixels(0, 90 + f);
+      frame_pixels[1] = in_step_pixels();
+      frame_pixels[2] = random_pixels(2, 90 + f);
+      open_frame();
+      wait_core(600);
+      drive_line(0, LinePeriod, 1'b1);
+      drive_line(1, LinePixels + blank, 1'b0);
+      drive_line(2, LinePeriod, 1'b0);
+      end_video();
+      src_line = -1;
+      src_x = -1;
+      settle_frame(label, aborted, sent);
+      if (aborted) begin
+        abandoned++;
+      end
+      if (blank >= BlankLeast && aborted) begin
+        fail($sformatf("%s: wr_abort after %s", label, sent_place(sent)));
+      end
+      check_end();
+    end
+    $display("in step, blank %0d: %0d of %0d frames abandoned", blank, abandoned, InStepFrames);
+    if (blank < BlankLeast && abandoned == 0) begin
+      fail($sformatf("in step, blank %0d: no wr_abort below the least blanking", blank));
+    end
+  endtask
+
+  task automatic run_blank_escapes();
+    blank_after_reset();
+    blank_in_step(BlankLeast);
+    blank_in_step(BlankLeast - 1);
     $display("FIGURE blank_escapes_least %0d", BlankLeast);
   endtask
 
