@@ -182,8 +182,8 @@ stood (RTL at eb62e3c, layout r2), and all four held.
        as far as the credit lets it, 64 cycles at the worst word, at about
        219 slots and at the derived worst case of 226. The first overflows,
        with a credit of 752, and is flagged. The others send all 1,728 and
-       1,730 words (``runs/09-open-bench-items.rst``). The credit does not
-       hold over whole frames of raw lines (F1 below).
+       1,730 words (``runs/09-open-bench-items.rst``). Whole frames of raw
+       lines needed the drain queue of F1 below.
 
 Release 1.1 change
 ------------------
@@ -530,9 +530,11 @@ Faults at the ports
 
 Simulation of the released function at its ports, with stimulus built from
 the interface's rules rather than from the locked testbench, found three
-faults that every level carried. The port fault testbench
-(``tests/bench/spittal_osc_fault_tb.sv``) has a run for each, and each run
-failed on the RTL of 9d512f5 (``runs/14-port-faults.rst``).
+faults that every level carried and one figure of the specification that
+did not hold (F4). The port fault testbench
+(``tests/bench/spittal_osc_fault_tb.sv``) has a run for each. The runs of F1
+to F3 failed on the RTL of 9d512f5, and F1's still on 1.4's
+(``runs/14-port-faults.rst``, ``runs/15-drain-queue.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -551,14 +553,16 @@ failed on the RTL of 9d512f5 (``runs/14-port-faults.rst``).
        with seven the credit's long-run stall share spends the drain's
        whole spare share. The stream is abandoned with ``wr_abort``.
      - high
-     - Open. Meeting the credit needs about 32 words of storage after the
-       buffer, read while ``str_wr_ready`` is low. A probe of that drain
-       synthesized 1,458 um2 and 3,854 flops more, about five points of
-       starting utilization on the fixed outline (1.5 allowed), and the locked
-       testbench's ``write_stall`` run then failed, since its model holds
-       the overflow point of the present drain.
-     - Runs ``credit_seven`` and ``credit_raw`` (``make fault-bench-open``),
-       which still fail.
+     - The drain reads the buffer in every free port cycle into a queue of
+       32 words behind the port register, whatever ``str_wr_ready`` does,
+       and the specification derives the credit for it (stress codec, write
+       stall tolerance). The outline was frozen again for the queue's
+       1,652 um2 (die 38,556 um2, limit 39,500).
+     - Runs ``credit_seven`` and ``credit_raw``: 64 + 224 cycle stalls from
+       16 phases, stalls at line ends and random stalls on frames of 2 and
+       16 lines. They failed on 1.4's sources and pass on every level's.
+       With the queue cut to 24 words the 16-line raw frames overflow, and
+       the bad case ``bad_fault_drain_queue`` fails ``credit_raw``.
    * - F2
      - Entries that follow the previous line's within 15 cycles (short
        blanking with the decoder off, or an underflow debt carried across
@@ -583,3 +587,15 @@ failed on the RTL of 9d512f5 (``runs/14-port-faults.rst``).
      - Run ``reset_ports`` (six resets between edges in raw traffic) and
        the bad case ``bad_fault_port_reset_gate``.
 
+   * - F4
+     - The specification gave 21 cycles as the least line blanking with the
+       decoder off, the most that sampled content needed. Lines whose eight
+       substreams all complete a word with their last sample, after earlier
+       lines leave the round robin at context 1, 2 or 3, abandon the stream
+       at 21 and 22 cycles.
+     - medium
+     - The figure is derived from the flush sequence as 23 cycles
+       (``doc/spec.rst``, encoder). The RTL is unchanged, since shorter
+       blanking abandons the stream and never sends it wrong.
+     - Run ``blank_escapes``: 16 frames of in-step lines after random lines,
+       written whole at 23 cycles and four of them abandoned at 22.

@@ -472,23 +472,27 @@ so the design aims at an idle share of 10% or less, which gives about 55%.
 Floorplan
 ---------
 
-The outline was sized from the first full netlist: the cell area after scan
-plus the macro area of 5,297 um2, divided by 0.53, in a 3:2 outline with the
-long side east-west. The synthesized netlist at ``INC_DEPTH = 8`` has
-11,081 um2 of cells, and the scan swap adds 1,551 um2. The outline is frozen
-with the RTL and is set as such in the floorplan script:
+The outline is sized from the full netlist: the cell area after scan plus
+the macro area of 5,297 um2, divided by 0.53, in a 3:2 outline with the long
+side east-west, in whole sites (0.054 um) and rows (0.27 um). The
+synthesized netlist at ``INC_DEPTH = 8`` with the write drain's 32-word queue
+has 12,400 um2 of cells, and the scan swap adds 1,832 um2, so the start is
+19,529 um2. The outline is frozen with that RTL and is set as such in the
+floorplan script:
 
 =========  ====================  ==========
 Item       Size (um)             Area (um2)
 =========  ====================  ==========
-Core       225.234 x 150.12      33,812
-Die        229.554 x 154.44      35,452
+Core       235.278 x 156.6       36,844
+Die        239.598 x 160.92      38,556
 =========  ====================  ==========
 
-The die adds a 2.16 um margin on every side. These are the figures of the
-floorplan stage of every run since the freeze, and the sign-off run reports
-the same core area. Taps, hold buffers, the clock tree and repair bring the
-placed utilization to about 56%.
+The core is 4,357 sites by 580 rows (1.502:1), and the start fills 53.0% of
+it. The die adds a 2.16 um margin on every side and stays under the limit of
+39,500 um2. The queue added 1,652 um2 to the start. The first outline,
+225.234 x 150.12 um of core (die 35,452 um2), was sized the same way from the
+netlist without the queue. Taps, hold buffers, the clock tree and repair
+bring the placed utilization to about 56%.
 
 ::
 
@@ -599,7 +603,8 @@ RTL freeze
 The RTL is frozen at commit eb62e3c, the change that kept the reset bypass
 apart from the synchronizer. From there on an RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message.
-The outline at freeze is the one given under Floorplan.
+The write drain's queue (commit 8e6e507) is such a change, and the outline
+given under Floorplan was frozen again with it.
 
 Three findings of the second reading (``doc/design_review.rst``, R8 to R10)
 changed the RTL after freeze: the encoder abandons the write stream on a
@@ -1074,12 +1079,14 @@ decoder prefetch        8 x 128 bits      up to 4 reads  flops
 emitter partial and     16 x 128 bits     each context   flops
 pending words                             every second
                                           cycle
-write port queue        2 x 128 bits      port register  flops
+write port queue        32 x 128 bits     1 write, 1     flops
+                                          read a cycle
 ======================  ================  =============  ============================
 
 The prefetch serves the words of four cores in one cycle, and each of the
 eight emitter contexts shifts its partial word and hands on its pending word
-every second cycle, so neither fits one access a cycle. The write port queue is the port's own register.
+every second cycle, so neither fits one access a cycle. The write port queue
+can be written and read in the same cycle, which a single port cannot do.
 
 A macro word holds two pixels, 128 bits, in three macros side by side (138
 bits, the top 10 written as zero). With two pixels a word, one write and one
@@ -1214,33 +1221,35 @@ recorded in the run records.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The derivative's first synthesis (the release 1.0 script on the patched
-sources) gives the outline:
+The derivative's synthesis (the release 1.0 script on the patched sources)
+gives the outline. The first outline was sized before the write drain's
+queue:
 
 ==============================  ============  ============
-Item                            Release 1.1   Derivative
+Item                            First         With queue
 ==============================  ============  ============
-Synthesized cells               65,399        57,525
-Flops                           21,332        15,782
-Cells (um2)                     11,116        9,143
-Scan swap (um2)                 1,555         1,151
-Macros (um2)                    5,297         5,706
-Start (um2)                     17,968        15,999
+Synthesized cells               57,163        62,101
+Flops                           15,789        19,643
+Cells (um2)                     9,107         10,445
+Scan swap (um2)                 1,151         1,432
+Macros (um2)                    5,705         5,705
+Start (um2)                     15,963        17,582
 ==============================  ============  ============
 
-The two arrays had 6,144 flops and 96 clock gates. The derivative adds 594
-flops (staging, pending, ahead, read-ahead and their control) and 12 clock
-gates, and each new macro is 6.08 x 11.2 = 68.1 um2. The die of 31,900 um2,
-less the 2.16 um margin on every side, holds a 3:2 core of 30,346 um2, which
-at 53% takes 16,083 um2: 10,377 um2 of cells after scan beside the macros.
-The start of 15,999 um2 is 84 um2 inside that bound.
+The two arrays of 1.1 had 6,144 flops and 96 clock gates. The derivative
+adds 594 flops (staging, pending, ahead, read-ahead and their control) and 12
+clock gates, and each new macro is 6.08 x 11.2 = 68.1 um2. Its first die
+goal of 31,900 um2, 10% under release 1.0's first die, held a 3:2 core of
+30,346 um2, which at 53% takes 16,083 um2. The queue adds 3,854 flops and
+1,619 um2 to the start, which at 53% needs 3,055 um2 more outline, so the
+goal is 34,950 um2.
 
-A 3:2 core of 15,999 / 0.53 = 30,187 um2 in whole sites (0.054 um) and rows
-(0.27 um) is 212.814 x 141.75 um (3,941 sites, 525 rows, 1.501:1), 30,166 um2,
-and the start fills 53.0% of it. The die is 217.134 x 146.07 um, 31,717 um2,
-0.6% under the limit of 31,900 um2. Its width keeps nine columns of bumps
-(which need 216.0 um), and so 27 bumps a rail, as on 1.0's die. This
-outline is frozen with the derivative's RTL.
+A 3:2 core of 17,582 / 0.53 = 33,174 um2 in whole sites (0.054 um) and rows
+(0.27 um) is 223.02 x 148.77 um (4,130 sites, 551 rows, 1.499:1), 33,179 um2,
+and the start fills 53.0% of it. The die is 227.34 x 153.09 um, 34,804 um2,
+0.4% under the goal. Its width keeps nine columns of bumps (which need
+216.0 um), and so 27 bumps a rail, as on 1.0's die. This outline is frozen
+with the derivative's RTL.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1319,7 +1328,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The derivative's RTL is frozen at commit 656376b, which adds
-``compact/derivative.patch``. The outline at freeze is the one derived
-above, a core of 212.814 x 141.75 um in a die of 217.134 x 146.07 um
-(31,717 um2). From there on an RTL change needs a reason from a report, a
+``compact/derivative.patch``. The outline is the one derived above, a core
+of 223.02 x 148.77 um in a die of 227.34 x 153.09 um (34,804 um2), frozen
+again with the write drain's queue at commit 8e6e507. The first outline was
+212.814 x 141.75 um of core in a die of 31,717 um2. From there on an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message.
