@@ -30,7 +30,7 @@ What changed
   replace a segment delay entry that the emitters have not read. Before,
   entries that followed the previous line's within 15 cycles of blanking, or
   an underflow debt carried across a line end, were written over and the
-  line went out wrong with no flag. The least line blanking is 21 cycles with
+  line went out wrong with no flag. The least line blanking is 23 cycles with
   the decoder off and 90 with it on (``doc/spec.rst``, geometry and rates).
 - ``str_rd_ready``, ``node_rd_ready`` and ``str_wr_valid`` are gated with the
   synchronized core reset, so they fall on the edge that asserts it and no
@@ -74,15 +74,10 @@ figures, the mutants that survive and what was not run are in
 What stays open
 ~~~~~~~~~~~~~~~
 
-- A write DMA that keeps the credit of 448 overflows the write buffer on
-  update frames whose lines run seven or eight substreams raw (F1), so such
-  a frame can end with ``wr_abort``. The runs ``credit_seven`` and
-  ``credit_raw`` fail (``make fault-bench-open``). A mend needs about 32
-  words of storage after the buffer, some five points of starting
-  utilization on the fixed outline, and the locked testbench's
-  ``write_stall`` run expects the present drain's overflow point.
-- The read lead of 29 cycles and the blanking of 21 cycles are the worst
-  cases of the content that the runs built, not proven bounds.
+- The read lead of 29 cycles is the worst case of the content that the runs
+  built, not a proven bound. The least blanking with the decoder off,
+  23 cycles, is derived from the encoder's flush (``doc/spec.rst``, encoder)
+  and checked by ``blank_escapes`` with in-step substreams.
 - On every level the sign-off mutants check leaves the reset gate of
   ``node_rd_ready`` alive, since the locked testbench never resets the core
   while the node DMA offers a word. The fault bench's ``reset_ports`` run
