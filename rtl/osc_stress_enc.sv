@@ -750,9 +750,13 @@ module osc_stress_enc (
       .gclk   (clk_entry)
     );
 
+    logic [127:0] entry;
+
     always_ff @(posedge clk_entry) begin
-      queue_data[i] <= buffer_rdata;
+      entry <= buffer_rdata;
     end
+
+    assign queue_data[i] = entry;
   end
 
   // Data selects do not depend on str_wr_ready, which only reaches the valid flop
