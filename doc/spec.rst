@@ -766,6 +766,13 @@ The gating setup check of run t3 reads +47.1 ps at ``u_gate_queue0`` and
 +102.0 to +137.0 ps at the ``word0`` gates at SS. In t3 the path from the
 port passes its input buffer and four gates, all SLVT.
 
+The drain's queue of release 1.5 replaced ``u_gate_queue0``. ``str_wr_ready``
+now reaches the enables of the port register's gate ``u_enc.u_gate_out`` and
+of the 32 queue entry gates (``u_enc.g_queue[i].u_gate_entry``) and the queue
+count. With the flow's extraction of run n5 it keeps +46.7 ps at SS to
+``u_enc.queue_count[5]`` and +58.9 ps to an entry gate on 1.0, and +35.6 ps
+to an entry gate on the grade, where that is the worst path from the port.
+
 Paths through the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
