@@ -10,35 +10,38 @@ nine SRAM macros. ``make handoff`` collects its views in
 Liberty timing models at the slow, typical and fast corners, SPEF, the SDC of
 the func and shift modes, and the power table at three loads. Ports and
 registers are in ``doc/interface.rst`` and the budgets are derived in
-``doc/spec.rst``. Figures from a build come from release 1.0's release run
-s7 and name it. Release 1.4 laid the block out again with the same floorplan,
-pins and scripts, and its figures, within a few picoseconds of these, are in
-``runs/14-port-faults.rst``.
+``doc/spec.rst``. Figures from a build of 1.0 come from release 1.5's
+release run s21 and name it. The ``pix_out_valid`` arc is that of run s20,
+1.5's first layout, whose netlist differs from s21's only in the names of the
+drain queue's registers. The sections on the ECO, the grade and the
+derivative keep the figures of the runs they name (s20's first ECO layout,
+which was not signed off, and the release runs of 1.2 and 1.3), because
+they were not derived again from s21.
 
 Outline and pins
 ----------------
 
-The die is 229.554 x 154.44 um and the core 225.234 x 150.12 um, with a margin
-of 2.16 um on every side (run s7). The 548 signal pins lie on M4 at the west
-and east edges and on M5 at the north and south edges:
+The die is 239.598 x 160.92 um (38,556 um2) and the core 235.278 x 156.6 um,
+with a margin of 2.16 um on every side (run s21). The 548 signal pins lie on
+M4 at the west and east edges and on M5 at the north and south edges:
 
 =====  ======================================  =====  ============================
 Edge   Ports                                   Pins   Span from the SW corner (um)
 =====  ======================================  =====  ============================
-West   ``pix_in_*``                            51     y 33.32 to 41.68
-East   ``pix_out_*``                           51     y 41.68 to 59.72
-North  ``str_rd_*``                            130    x 20.94 to 60.88
-North  ``str_wr_*``                            130    x 136.43 to 148.81
-North  ``node_rd_*``                           66     x 194.03 to 204.11
+West   ``pix_in_*``                            51     y 35.24 to 43.31
+East   ``pix_out_*``                           51     y 18.06 to 52.81
+North  ``str_rd_*``                            130    x 20.94 to 55.02
+North  ``str_wr_*``                            130    x 133.74 to 155.44
+North  ``node_rd_*``                           66     x 206.22 to 214.28
 South  ``core_clk``                            1      x 5.15
-South  ``core_rst_n``, ``scan_*``,             19     x 8.17 to 45.32
+South  ``core_rst_n``, ``scan_*``,             19     x 8.17 to 47.82
        ``test_mode``
-South  ``fab_clk``, ``fab_rst_n``, ``ahb_*``   100    x 141.90 to 216.11
+South  ``fab_clk``, ``fab_rst_n``, ``ahb_*``   100    x 148.04 to 225.61
 =====  ======================================  =====  ============================
 
 The floorplan script gives each group a region of its edge, and within it the
 pin placer orders the bits for wire length, not by index (``str_rd_data``
-starts with bits 0, 100 and 103 from the west). A rebuild can move pins within
+starts with bits 0, 100 and 101 from the west). A rebuild can move pins within
 their regions, so the chip takes pin positions from the LEF of the release
 run.
 
@@ -63,7 +66,7 @@ in column order, for these reasons:
 The slices cannot abut, because the east pins of one slice would meet the
 west pins of the next at the same height and the two groups carry unrelated
 signals. We suggest a slice pitch of 250 um, which leaves a channel of about
-20 um and is a multiple of the 50 um period of one rail's bumps (see Supply).
+10 um and is a multiple of the 50 um period of one rail's bumps (see Supply).
 
 Mirrored copies (MY) would let two input or two output groups share a
 channel, but the clock would enter at the southeast corner, the pin orders
@@ -76,36 +79,37 @@ Clocks
 ------
 
 The core clock enters at the southwest corner on M5 and runs on an M6 and M7
-trunk to the first branch of the tree at (108.8, 87.2) um, near the centre of
-the flops (run s7). The fabric clock enters on the south edge among the bus
-pins. The two clocks are asynchronous, and the only crossing is the bus
-bridge inside the block, so the chip needs no relation between them.
+trunk to the first branch of the tree at (123.6, 93.7) um, near the centre of
+the flops at (114.2, 84.8) um (run s21). The fabric clock enters on the south
+edge among the bus pins. The two clocks are asynchronous, and the only
+crossing is the bus bridge inside the block, so the chip needs no relation
+between them.
 
 ===========  ====================  ========  ====================  ========
 Corner       ``core_clk`` (ps)     Mean      ``fab_clk`` (ps)      Mean
 ===========  ====================  ========  ====================  ========
-Slow (SS)    215.6 to 269.6        250.1     113.1 to 130.9        124.2
-Typ (TT)     168.5 to 212.2        196.7     89.1 to 102.5         96.9
-Fast (FF)    144.2 to 183.8        168.7     76.3 to 87.7          82.6
+Slow (SS)    235.7 to 290.7        270.2     96.7 to 105.5         101.3
+Typ (TT)     194.6 to 230.9        215.5     74.8 to 82.9          79.1
+Fast (FF)    169.5 to 201.2        186.8     63.4 to 71.3          67.5
 ===========  ====================  ========  ====================  ========
 
-We read the insertion delay from the clock pins of each Liberty view (run s7).
+We read the insertion delay from the clock pins of each Liberty view (run s21).
 Their ``min_clock_tree_path`` and ``max_clock_tree_path`` groups give, against
 the transition at the pin, the earliest and the latest arrival at a register.
 The table gives them for an ideal rising edge, and a 20 ps transition adds 3
 to 5 ps. The mean over all registers of the clock is timed from the pin of the
-routed netlist with the constraints and parasitics of the views (run s7). The
-flow's report of clocks (``logs/final.log``) reads 268.0 ps at slow and
-177.1 ps at fast, and the sign-off run 269.6, 210.5 and 179.0 ps at SS, TT and
-FF (run s7), because both count the BUFx2 that ``constraints/func.sdc`` puts
-in front of the port. The clock-to-output, setup and hold arcs count from the
-pin and already hold the insertion delay (``pix_out_valid`` leaves 329.9 to
-349.7 ps after an ideal edge into the smallest load at slow, run s7), so the
-chip's timer must not add it again.
+routed netlist with the constraints and parasitics of the views (run s21).
+The flow's report of clocks (``logs/final.log``) reads 290.2 ps at slow and
+196.0 ps at fast, and the sign-off run 293.1, 231.4 and 198.6 ps at SS, TT
+and FF (run s21), because both count the BUFx2 that ``constraints/func.sdc``
+puts in front of the port. The clock-to-output, setup and hold arcs count
+from the pin and already hold the insertion delay (``pix_out_valid`` leaves
+366.7 to 385.8 ps after an ideal edge into the smallest load at slow, run
+s20), so the chip's timer must not add it again.
 
 The port budgets count from the mean arrival at the slice's registers, and
-the block keeps its port registers within 30 ps of that mean (27.2 ps at
-worst at slow, run s7). The chip's tree must deliver ``core_clk`` to each
+the block keeps its port registers within 30 ps of that mean (20.3 ps at
+worst at slow, run s21). The chip's tree must deliver ``core_clk`` to each
 slice pin ahead by the slice's mean, so that the mean falls at the clock
 arrival of the chip registers that exchange data with the slice. Any offset
 from that point comes out of the budget on one side. The slices share no
@@ -154,14 +158,14 @@ them under Memory DMA requirements. We name them here without their figures:
   every cycle that ``str_rd_ready`` is high, from the previous line's last
   pixel on.
 - The timing generator gives each line a blanking of at least 90 cycles with
-  the decoder on and 21 with it off (``doc/spec.rst``, geometry and rates).
-  Shorter blanking abandons the update frame's write stream.
+  the decoder on and 23 with it off (``doc/spec.rst``, geometry and rates,
+  and encoder). Shorter blanking abandons the update frame's write stream.
 - ``str_wr_ready`` is held to the credit derived in ``doc/spec.rst`` (stress
-  codec, encoder). A limit on consecutive stall cycles alone does not keep
-  it, so the chip's write DMA must count the credit. On update frames whose
-  lines run seven or eight substreams raw the credit does not protect the
-  write buffer, and such a frame can end with ``STATUS.wr_abort``, so
-  firmware must keep the previous stress image for a frame that ends so.
+  codec, encoder, write stall tolerance). A limit on consecutive stall
+  cycles alone does not keep it, so the chip's write DMA must count the
+  credit. Within the credit the write buffer does not overflow on any legal
+  stream, including update frames whose lines run seven or eight substreams
+  raw.
 - Both memory streams restart at a frame's first word after a core reset
   (Resets, core reset alone), and the read stream after ``DEC_RESTART``.
 - The node stream runs in row order. Firmware restarts the node DMA at row 0
@@ -212,20 +216,23 @@ of the eight, not a ninth.
 =======  ==========  =====  =======  ==========  =====
 Chain    Clock       Flops  Chain    Clock       Flops
 =======  ==========  =====  =======  ==========  =====
-0        core_clk    2,986  4        core_clk    2,986
-1        core_clk    2,987  5        core_clk    2,987
-2        core_clk    2,986  6        core_clk    2,987
-3        core_clk    2,987  7        fab_clk     370
+0        core_clk    3,538  4        core_clk    3,538
+1        core_clk    3,538  5        core_clk    3,538
+2        core_clk    3,538  6        core_clk    3,539
+3        core_clk    3,538  7        fab_clk     370
 =======  ==========  =====  =======  ==========  =====
 
-The lengths are those of run s7, 21,276 flops in all. Each SI takes the QN
+The lengths are those of run s21, 25,137 flops in all. Each SI takes the QN
 of the flop before it, so the data inverts at every stage and a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. The flow orders the chains
 again after the clock tree, and the pattern generator takes the order from
 ``build/spittal_osc/cts/chains.txt`` of the release run.
 
-``scan_en`` drives a single buffer, the root of its own tree of 4 trunk, 20
-branch and 199 leaf buffers (run s7). ``test_mode`` opens every clock gate and
+``scan_en`` drives a single buffer, the root of its own tree, which reaches
+nothing but the SE pins of the 25,137 flops. Scan stitching builds it with 4
+trunk, 20 branch and 220 leaf buffers, and the repairs after the clock tree
+add buffers and inverter pairs, so the final layout holds 1,586 buffers and
+inverters below the port (run s21). ``test_mode`` opens every clock gate and
 makes each reset synchronizer pass its port straight through. In function
 both are 0, so the chip ties them low or drives them from its test
 controller.
@@ -233,10 +240,10 @@ controller.
 Shift mode (``constraints/shift.sdc``) runs both clocks at 10 ns with 300 ps
 of setup uncertainty, holds ``scan_en``, ``test_mode`` and both resets at 1,
 and gives every port a budget of 5 ns from the mean arrival of its clock, with
-a minimum of zero. The worst shift setup slack was +180.2 ps at SS (run s7).
-Capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode, and
-neither is the change of ``scan_en``, so we claim nothing for capture at
-speed.
+a minimum of zero. The worst shift setup slack was +133.4 ps at SS (run
+s21). Capture, with ``test_mode`` high and ``scan_en`` low, is not a timed
+mode, and neither is the change of ``scan_en``, so we claim nothing for
+capture at speed.
 
 Supply
 ------
@@ -256,18 +263,19 @@ M9       vertical    1.6    3.8      10.8   straps and supply pins
 M5       vertical    0.12   0.072    2.7    over each SRAM, to its M4 bars
 =======  ==========  =====  =======  =====  ==============================
 
-The LEF gives the 21 VDD and 21 VSS straps on M9 as the supply pins, and the
-chip feeds them from above (run s7). The drop figure rests on the package
-model of ``doc/spec.rst``, IR drop budget, with 117 feed points per rail (run
-s7). The sign-off run adds the macro estimates given there, 12.4 mW in all, to
-the power that the SRAM views give for its workload at TT, which makes 39.4 mW
-of macros in 60.9 mW. It gave a static drop of 1.54% (10.8 mV) on VDD and
-1.16% (8.1 mV) on VSS, against the limit of 2%, worst at the node rows in the
-northeast corner (run s7). The model centres a 25 um lattice on the die. A
-slice pitch that is a multiple of 50 um puts every slice at the same offset to
-a common lattice, and where that offset is the model's the figure holds for
-all four. Otherwise the chip runs its own drop analysis with the block's grid
-under its bumps.
+The LEF gives the 22 VDD and 22 VSS straps on M9 as the supply pins, and the
+chip feeds them from above (run s21). The drop figure rests on the package
+model of ``doc/spec.rst``, IR drop budget, which on this outline has 117 feed
+points on VDD and 126 on VSS (run s21). The sign-off run adds the macro
+estimates given there, 12.4 mW in all, to the power that the SRAM views give
+for its workload at TT, which makes 39.4 mW of macros in 62.0 mW. It gave a
+static drop of 1.63% (11.4 mV) on VDD and 1.59% (11.1 mV) on VSS, against
+the limit of 2%, worst at the node rows in the northeast corner (run s21).
+The model centres a 25 um lattice on the die. A slice pitch that is a
+multiple of 50 um puts every slice at the same offset to a common lattice,
+and where that offset is the model's the figure holds for all four.
+Otherwise the chip runs its own drop analysis with the block's grid under its
+bumps.
 
 Release 1.1
 -----------
@@ -278,26 +286,36 @@ built as an ECO on the layout of release 1.0. ``make`` builds its views in
 names. For the chip:
 
 - Ports, pin shapes, pin order, outline and the LEF abstract are those of
-  1.0. The sign-off command's frozen check holds them, with the placement and
-  the clock tree, to 1.0's final layout (runs s11 and s12).
+  1.0, and the two LEF files are equal byte for byte. The sign-off command's
+  frozen check holds them, with the placement and the clock tree, to 1.0's
+  final layout (run s20, 1.5's first ECO layout).
 - Firmware sees one more register. An access to 0x0028, which ended with
   ERROR in 1.0, now reads the count and ignores writes. The ID register is
   unchanged, so firmware that must tell the releases apart reads 0x0028
   after a core reset: 1.0 answers ERROR and 1.1 OKAY with 0.
-- Chain 4 holds 56 more flops, 3,042 in all, so the tester's shift takes 56
-  more cycles on it. The other chains and the order of the released flops
-  are unchanged. The order is in ``build/spittal_osc_eco/eco/chains.txt``.
-- The GDS, netlist, SPEF and Liberty views are new. The port timing is that
-  of 1.0: the mean clock arrival at the core registers moves from 268.0 to
-  268.1 ps at slow in the flow's report, and the port registers keep their
-  offsets from it (27.2 ps at worst). The latest core register arrival in
-  the Liberty views grows by 7 to 8 ps, to 276.7 ps at SS, 219.7 ps at TT
-  and 191.3 ps at FF, because the new count flops are the latest leaves. The
-  earliest arrivals are unchanged (runs s11 and s12).
-- The power table is that of the 1.1 database: 26.32 mW at 120 Hz with
-  updates, 14.07 mW at 60 Hz and 1.42 mW idle for the standard cells, against
-  26.15, 13.96 and 1.38 mW in 1.0 (runs s11 and s12). The shares of the
-  limits are 53.4% at 60 Hz and 5.4% idle.
+- Chain 4 holds 56 more flops, 3,594 in all, so the tester's shift takes 56
+  more cycles on it (run s20). The other chains and the order of the
+  released flops are unchanged. The order is in
+  ``build/spittal_osc_eco/eco/chains.txt``.
+- The GDS, netlist, SPEF and Liberty views are new. The port budgets are
+  those of 1.0, and the mean clock arrival at the core registers moves from
+  283.7 to 284.0 ps at slow in the flow's report. The count's two new clock
+  gates load a branch of the released tree, and the released registers below
+  it now arrive later. Three port registers lie below it. Those of
+  ``str_wr_valid``, ``str_rd_ready`` and ``str_rd_valid`` move 25.6, 21.5
+  and 21.5 ps later against the mean at slow and 17 to 21 ps at fast, so
+  ``str_wr_valid`` leaves 21.2 ps after the mean at slow and 26.2 ps after
+  it at fast. The other port registers move by 6 ps at most. No port
+  register lies further than 22.0 ps from the mean at slow or 26.2 ps at
+  fast, against 22.0 and 15.5 ps in 1.0 (run s20).
+- The latest core register arrival in the Liberty views grows by 20 to
+  25 ps, to 299.3 ps at SS, 244.0 ps at TT and 217.0 ps at FF, at released
+  registers below that branch. The earliest arrivals move by 1 ps at most
+  (run s20).
+- The power table is that of the 1.1 database: 26.35 mW at 120 Hz with
+  updates, 14.13 mW at 60 Hz and 1.52 mW idle for the standard cells, against
+  26.30, 14.08 and 1.49 mW in 1.0 (run s20). The shares of the limits are
+  53.6% at 60 Hz and 5.8% idle.
 
 1,200 MHz grade
 ---------------
@@ -305,12 +323,16 @@ names. For the chip:
 The grade ``spittal_osc_1200`` runs the function of release 1.1 at a core
 clock of 1.2 GHz. ``make`` builds its views in
 ``build/spittal_osc_1200/handoff`` with the same file names as 1.0's, and
-either grade can take the slice's place in the chip. For the chip:
+either grade can take the slice's place in the chip. The figures below are those of release 1.2's release run s15,
+on a layout from before the port mends of release 1.4 and the write queue of
+release 1.5, and the figures of 1.0 that they are set against come from the
+same run. For the chip:
 
-- The footprint is that of 1.0. The outline, ports, pin shapes and pin order
-  are copied from 1.0's floorplan, the sign-off command's frozen check holds
-  them to 1.0's final layout (run s15), and the LEF abstract equals 1.0's
-  byte for byte. The supply grid and its M9 pins are 1.0's.
+- The footprint is that of 1.0, so the grade takes 1.0's new outline. The
+  outline, ports, pin shapes and pin order are copied from 1.0's floorplan.
+  In run s15 the sign-off command's frozen check held them to 1.0's final
+  layout, and the LEF abstract equalled 1.0's byte for byte. The supply grid
+  and its M9 pins are 1.0's.
 - ``core_clk`` runs at 833.33 ps, and the slice must be timed with the
   grade's own Liberty views and SDC files. The port budgets of Port timing
   hold in absolute time, so the chip keeps the same time on its side of each
@@ -347,13 +369,21 @@ release 1.1 at 1.0625 GHz on a smaller outline, with the segment delay and
 the stress FIFO in six ``fakeram_32x46`` macros. ``make`` builds its views in
 ``build/spittal_osc_compact/handoff`` with the same file names as 1.0's. It
 takes a slice's place in the chip with its own abstract, views and package
-model. For the chip:
+model. Its outline for release 1.5 is
+set in ``compact/settings.mk``, and the other figures below are those of
+release 1.3's runs k2 and k3, on the outline of 1.3 and before the port
+mends of release 1.4 and the write queue of release 1.5. The timing, scan
+and power figures of 1.0 that they are set against come from run s7, and
+those of 1.1 from run s12. For the chip:
 
-- The die is 217.134 x 146.07 um (31,717 um2) and the core 212.814 x
-  141.75 um, with the same 2.16 um margin, against 229.554 x 154.44 um for
-  1.0. The ports, pin layers, pin edges and the order of the pins along
-  each edge are 1.0's, so the chip's channels keep their order. Each pin
-  moved along its edge in proportion to the edge's length (run k3):
+- The die is 227.34 x 153.09 um (34,804 um2) and the core 223.02 x
+  148.77 um, with the same 2.16 um margin, against 239.598 x 160.92 um for
+  1.0 (run s21). The ports, pin layers, pin edges and the order of the pins
+  along each edge are 1.0's, so the chip's channels keep their order. Each
+  pin moves along its edge in proportion to the edge's length. No release
+  run has placed the pins on this outline yet. Run k3 placed them on the 1.3
+  die of 217.134 x 146.07 um as below, and the chip takes the positions on
+  the new outline from the LEF of the derivative's release run:
 
   =====  ======================================  =====  ============================
   Edge   Ports                                   Pins   Span from the SW corner (um)
@@ -370,7 +400,7 @@ model. For the chip:
   =====  ======================================  =====  ============================
 
   With four derivatives in a row the slice pitch of 250 um leaves a channel
-  of about 33 um; a pitch of 250 um stays a multiple of the bumps' 50 um.
+  of about 23 um and stays a multiple of the bumps' 50 um.
 - The block holds fifteen macros: the nine of 1.0 and six 32x46 macros in two
   columns, at 36% of the core's width west of the emitters and at half the
   width above the aging tables. The GDS has them as empty cells, like the
@@ -381,36 +411,37 @@ model. For the chip:
   247.5 ps at SS, 155.5 to 194.6 ps at TT and 132.8 to 166.4 ps at FF (1.0:
   215.6 to 269.6, 168.5 to 212.2 and 144.2 to 183.8 ps), because the core is
   smaller and 15,412 core registers hang on the tree against 1.0's 20,906
-  (run k3). The project's clock check on the final SPEF reads an insertion
-  of 267.7 ps and a skew of 51.0 ps at SS, against 288.4 and 56.0 ps for
-  1.0, and the port registers lie within 20.8 ps of the mean at SS against
-  27.1 ps (run k3). The chip's tree must deliver the clock to the derivative
-  about 20 ps later than to 1.0. The port budgets of Port timing hold in absolute time, so the chip must
-  time the derivative with its own views and deliver the clock by its own
-  mean.
+  (run k3). The project's clock check on the final SPEF reads
+  an insertion of 267.7 ps and a skew of 51.0 ps at SS, against 288.4 and
+  56.0 ps for 1.0, and the port registers lie within 20.8 ps of the mean at
+  SS against 27.1 ps (run k3). In those runs the chip's tree had to deliver
+  the clock to the derivative about 20 ps later than to 1.0. The port
+  budgets of Port timing hold in absolute time, so the chip must time the
+  derivative with its own views and deliver the clock by its own mean.
 - Hold inside the slice keeps +4.0 ps at FF in the sign-off run (run k2),
   against +3.2 ps for 1.0, so the chip's flat timing must still check hold
   inside the slices.
 - Scan keeps its eight chains on the same ports. Chains 0 to 6 hold 2,201
   or 2,202 core flops each (15,412 in all, against 2,986 or 2,987 in 1.0) and
-  chain 7 the 370 fabric flops, so the tester's core shift is about 785
+  chain 7 the 370 fabric flops, so the tester's core shift was about 785
   cycles shorter. The macros are not scanned. The order is in
   ``build/spittal_osc_compact/cts/chains.txt`` (run k3).
 - The standard cells draw 25.37 mW at 120 Hz with updates, 13.57 mW at
   60 Hz and 1.38 mW idle at TT, against 26.32, 14.07 and 1.42 mW in 1.1,
-  with shares of 53.5% and 5.4% (run k3). The macros draw more: 43.86,
-  35.82 and 27.66 mW at the three loads by their views, against 26.9 mW at
-  every load for the nine of 1.0, because each of the six new macros costs
-  2.69 pJ in every cycle in which it is clocked. In all the derivative draws
+  with shares of 53.5% and 5.4% (run k3). The macros draw more: 43.86, 35.82
+  and 27.66 mW at the three loads by their views, against 26.9 mW at every
+  load for the nine of 1.0, because each of the six new macros costs 2.69 pJ
+  in every cycle in which it is clocked. In all the derivative draws
   about 69 mW at full load against 53 mW for 1.1.
-- The grid keeps its layers, widths and pitches on the new outline, and the
-  LEF gives 21 VDD and 21 VSS straps on M9 as supply pins. The package model
-  centres the 25 um lattice on the smaller die, which leaves 108 VDD and 135
-  VSS feed points against 117 each on 1.0. The sign-off IR check counts
-  74.23 mW, with the six macros from their views and the nine's estimates,
-  and reads a static drop of 1.69% (11.8 mV) on VDD and 1.32% on VSS
-  against the limit of 2% (run k2), against 1.54% for 1.0. A chip that
-  sized its supply for 1.0 must allow for about 13 mW more a slice.
+- The grid keeps its layers, widths and pitches on the derivative's outline.
+  On the 1.3 outline the LEF gave 21 VDD and 21 VSS straps on M9 as supply
+  pins, and the package model, which centres the 25 um lattice on the die,
+  left 108 VDD and 135 VSS feed points against 117 each on 1.0 (run k3).
+  The sign-off IR check counts 74.23 mW, with the six macros from their
+  views and the nine's estimates, and reads a static drop of 1.69% (11.8 mV)
+  on VDD and 1.32% on VSS against the limit of 2% (run k2), against 1.54%
+  for 1.0. A chip that sized its supply for 1.0 must allow for about 13 mW
+  more a slice.
 
 What rests on estimates
 -----------------------
@@ -418,7 +449,7 @@ What rests on estimates
 - The SRAMs have a typical view only, which serves every corner with 10%
   derates on their arcs. Paths through the macros, the macro power and the
   IR drop are estimates. The hand-off power table gives the macros 26.9 mW
-  at full load from these views alone (run s7).
+  at full load from these views alone (run s21).
 - The kit has one set of extraction rules, so the slow and fast SPEF come
   from one extraction, the typical model reads the slow file, and no RC
   corner is represented.
@@ -431,6 +462,6 @@ What rests on estimates
 - The block was not timed flat inside a chip. Flat timing can read hold
   inside a block a few ps worse than the block alone. The flow repairs hold
   to a 5 ps margin, but the sign-off run reads the worst hold slack at FF as
-  +3.2 ps (run s7), so the chip's flat timing must be checked for hold inside
-  the slices.
+  +4.0 ps (run s21), so the chip's flat timing must be checked for hold
+  inside the slices.
 - Pin positions and the scan order hold for the release run only.

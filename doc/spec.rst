@@ -575,7 +575,7 @@ no pads of its own. We assume flip-chip bumps over the block:
 - 16 um pads on a 25 um lattice centred on the die, VDD and VSS alternating,
   so each rail has a pad every 50 um along both axes;
 - each pad feeds the M9 straps of its own net that lie under it, at three
-  points 6 um apart, which gives 117 points for each rail;
+  points 6 um apart, which gives 117 points on VDD and 126 on VSS;
 - the points are ideal sources, and the package and bump resistance are
   left out.
 
@@ -986,7 +986,7 @@ FF 1.2 to 4.7 ps lower than the flow and setup at SS 5 to 12 ps higher
 IR drop
 ~~~~~~~
 
-The grid, the package model and the 117 feed points per rail stay as in 1.0.
+The grid, the package model and the feed points stay as in 1.0.
 With a fixed grid and fixed sources the static drop grows with the current.
 The sign-off IR check takes its power from the whole ``test=workload`` run on
 the final netlist, about 18.9 us in 1.0, and not from the eight-line video

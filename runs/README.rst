@@ -60,6 +60,11 @@ s19    a300050   sign-off, grade   +21.3     0      +4.9 (FF)    0         0    
 s19    a300050   sign-off, 1.3     +22.5     0      +3.3 (FF)    0         0      10,958    64,203  ``14-port-faults.rst``
 n3     a67b22c   ECO, final        +0.1      0      +5.1 (FF)    0         0      13,463    72,644  ``14-port-faults.rst``
 x3     a67b22c   sign-off, ECO     +12.0     0      +2.9 (FF)    0         0      13,463    72,644  ``14-port-faults.rst``
+s20    3ddd335   rtl failed, 1.0   +24.4     0      +3.6 (FF)    0         0      15,164    78,804  ``15-drain-queue.rst``
+n5     c03e454   ECO, final        -84.6     -2059  +5.1 (FF)    0         0      15,232    79,316  ``15-drain-queue.rst``
+s21    c03e454   sign-off, 1.0     +30.1     0      +4.0 (FF)    0         0      15,181    78,928  ``15-drain-queue.rst``
+s21    c03e454   sign-off, grade   +17.3     0      +6.5 (FF)    0         0      15,497    81,342  ``15-drain-queue.rst``
+s21    c03e454   sign-off, 1.3     @C_SETUP@     0      @C_HOLD@ (FF)    0         0      12,648    69,492  ``15-drain-queue.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -126,3 +131,14 @@ pictures ``runs/layout.png``, ``runs/layout_1200.png`` and
 ``runs/layout_compact.png`` are of the layouts that s19 built, and
 ``runs/eco-cells.png`` of n3. The fault runs d1 to d3 and the probe p4 are
 bench runs, in the same record.
+
+Run n5 is release 1.5's layouts of the four levels on the working build,
+each timed by the flow's own extraction, after s20 had stopped on 1.0's rtl
+check. Its ECO misses setup by 84.6 ps. s21 ran the sign-off command and
+every project check of 1.0, the grade and the derivative, in the recipes of
+``make signoff``, on a fresh clone of c03e454, and gave SIGNOFF PASS for
+each; it did not run the ECO (``15-drain-queue.rst``). The pictures
+``runs/layout.png``, ``runs/layout_1200.png`` and
+``runs/layout_compact.png`` are of the layouts that s21 built, and
+``runs/eco-cells.png`` of n5's ECO. The fault runs q1, q2 and d4 are bench
+runs, in the same record.
