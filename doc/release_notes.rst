@@ -9,8 +9,79 @@ of 1.1 built afresh in 1.0's footprint. Release 1.3 is the compact derivative
 ``spittal_osc_compact``, the function of 1.1 at 1.0625 GHz with two of the
 codec's flop arrays in SRAM macros, on a smaller outline. Release 1.4 mends
 two faults at the ports in all four levels and lays each of them out again.
+Release 1.5 gives the write drain a queue that keeps the write credit and
+lays the levels out again on new outlines.
 Each level has a release run, a ``make signoff`` on a fresh clone, and every
 run named here is listed in ``runs/README.rst``.
+
+Release 1.5: the write drain's queue
+------------------------------------
+
+Release 1.5 gives the encoder's write drain a queue of 32 words behind the
+port register, so that a write DMA that keeps the credit of
+``doc/interface.rst`` never overflows the write buffer, and lays the four
+levels out again on outlines frozen anew for the queue. Its design files are
+those of commit c03e454. Run s21 ran the sign-off command and every project
+check of 1.0, the grade and the derivative on a fresh clone of c03e454 and
+signed off those three. The ECO of release 1.1 misses setup on the new 1.0
+layout and is not signed off in this release.
+
+What changed
+~~~~~~~~~~~~
+
+- The drain reads the buffer in every port cycle that the writes and the
+  header leave, into 32 words behind the port register, whatever
+  ``str_wr_ready`` does. ``doc/spec.rst`` (write stall tolerance) derives the
+  credit for it, and ``doc/interface.rst`` states it as a rule that holds on
+  every legal stream. The fault runs ``credit_seven`` and ``credit_raw`` pass
+  on the sources of every level and run in CI, with stalls started at 16
+  phases and frames of 16 lines, and ``bad_fault_drain_queue`` fails them.
+- The outlines are frozen again: 1.0 (and with it the ECO and the grade) a
+  core of 235.278 x 156.6 um in a die of 38,556 um2 (limit 39,500 um2), the
+  derivative a core of 223.02 x 148.77 um in a die of 34,804 um2 against a
+  goal raised by the queue's outline to 34,950 um2.
+- The least line blanking with the decoder off is 23 cycles, derived from
+  the encoder's flush. Release 1.4 gave 21, which lines whose substreams all
+  complete a word at the line's end can break (``doc/design_review.rst``,
+  F4). ``blank_escapes`` checks it with in-step substreams.
+- ``checks/grade_groups.tcl`` reports the paths from ``str_wr_ready`` to the
+  queue's gates.
+
+Sign-off
+~~~~~~~~
+
+Run s21 was the recipes of ``make signoff`` for 1.0, the grade and the
+derivative, with ``SIGNOFF_ARGS=--record``, on a fresh clone of c03e454
+beside the lock, with ``build/`` a link to an empty cache folder. The
+sign-off command gave SIGNOFF PASS for ``signoff/spittal_osc.toml``
+(28 passed), ``signoff/spittal_osc_1200.toml`` (29 passed) and
+``signoff/spittal_osc_compact.toml`` (29 passed), and every project check of
+the three levels passed. Setup at SS and hold at FF from the sign-off
+command: 1.0 +30.1 and +4.0 ps, the grade +17.3 and +6.5 ps at
+833.33 ps, the derivative +23.3 and +2.2 ps. The static drop is
+1.63%, 1.83% and 1.61%. The figures and what was not run are in
+``runs/15-drain-queue.rst``. The release bars were not run on 1.5.
+
+An earlier run, s20, failed 1.0's rtl check alone, because the queue was
+written as an indexed array that the check's reader took for a memory
+cell. c03e454 keeps each entry in a register of its own.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The ECO of release 1.1 on the new 1.0 layout misses setup by 84.6 ps at SS
+  with the flow's extraction (run n5), at the stress update's new stress,
+  where the netlist change puts a new partial product and a load buffer in
+  series before the released adder tree. The ECO stage keeps released cells
+  in place and in their footprints, and its repair stalls. The sign-off
+  command was not run on it, and ``signoff/pending`` lists it. Release 1.4's
+  ECO, on 1.4's layout, carries the fault of the write credit.
+- No single ``make signoff`` has passed all four levels on one commit of
+  1.5. s21 did not run the ECO.
+- The derivation of the credit rests on the writers' share of the port; the
+  runs check it with the queue cut to 28 words passing and 24 failing, not
+  with a proof.
+- The open items of releases 1.0 to 1.4 hold.
 
 Release 1.4: port faults
 ------------------------

@@ -159,3 +159,36 @@ stage closed at +0.1 ps, so the outcome rests on where the new layout leaves
 free sites and leaves near that cone. The ECO was not signed off in this
 release, and the cause is recorded without a further attempt.
 
+
+Release run s21
+---------------
+
+s21 ran, on a fresh clone of c03e454 with ``build/`` a link to an empty
+cache folder, ``make views`` and the recipes of ``make signoff`` for 1.0,
+the grade and the derivative with ``SIGNOFF_ARGS=--record``, from 09:35 to
+11:50. It left out the ECO, whose flow misses setup. Each level gave SIGNOFF
+PASS, and every project check passed::
+
+    SIGNOFF PASS spittal_osc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spittal_osc_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+===========================  ============  ============  ============
+Figure                       1.0           grade         derivative
+===========================  ============  ============  ============
+Setup, SS (ps)               +30.1         +17.3         +23.3
+Hold, FF (ps)                +4.0          +6.5          +2.2
+Insertion, skew, SS (ps)     311.5, 49.4   316.0, 59.4   290.1, 50.9
+Port registers, SS (ps)      20.1          23.4          21.6
+SLVT share                   7.6%          12.5%         9.8%
+Gated flops                  99.8%         99.8%         99.7%
+Static IR drop               1.63%         1.83%         1.61%
+Idle, 60 Hz shares           6.0%, 53.7%   5.6%, 53.5%   5.7%, 53.6%
+Die (um2)                    38,556        38,556        34,804
+Cells as placed              78,928        81,342        69,492
+===========================  ============  ============  ============
+
+``runs/signoff.csv`` holds the three levels' rows from s21. The ECO's rows of
+release 1.4 were taken out, since they describe a layout that no longer
+exists. Not run on 1.5: the ECO's sign-off and project checks, the release
+bars of any level, and a single ``make signoff`` of all four levels.

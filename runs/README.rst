@@ -64,7 +64,7 @@ s20    3ddd335   rtl failed, 1.0   +24.4     0      +3.6 (FF)    0         0    
 n5     c03e454   ECO, final        -84.6     -2059  +5.1 (FF)    0         0      15,232    79,316  ``15-drain-queue.rst``
 s21    c03e454   sign-off, 1.0     +30.1     0      +4.0 (FF)    0         0      15,181    78,928  ``15-drain-queue.rst``
 s21    c03e454   sign-off, grade   +17.3     0      +6.5 (FF)    0         0      15,497    81,342  ``15-drain-queue.rst``
-s21    c03e454   sign-off, 1.3     @C_SETUP@     0      @C_HOLD@ (FF)    0         0      12,648    69,492  ``15-drain-queue.rst``
+s21    c03e454   sign-off, 1.3     +23.3     0      +2.2 (FF)    0         0      12,648    69,492  ``15-drain-queue.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
