@@ -64,8 +64,10 @@ foreach bterm [$block getBTerms] {
 
 # NETLIST CHANGE
 
-# Registers, clock gates and ports take the signals of the patched netlist.
-# Logic that still serves stays, and the new gates are put near their loads.
+# Registers, clock gates and ports take the signals of the patched netlist,
+# which holds the released logic in front of the stress update's registers
+# cell for cell (flow/eco_graft.py). Logic that still serves stays, and the
+# new gates are put near their loads.
 open_edits
 set changed_nets [take_netlist $build/netlist/target.v]
 puts $report "netlist_change nets_changed $changed_nets"
@@ -124,12 +126,11 @@ puts $report "port_loads_moved_behind_buffers $moved_loads"
 
 # RELEASED DRIVERS
 
-# The change ties many new gates to nets of released registers and repair
-# buffers: weight2[5] went from 6 loads to 22, and a released inverter from
-# 15 to 25, which cost 68 ps on the released multiply paths that no repair
-# could take back, since released cells keep their size. Where a released
-# driver gains four or more new loads, they move behind a new buffer at their
-# centre, so the released net keeps its released load.
+# The change ties new gates to nets of released registers and repair
+# buffers, whose released paths no repair can speed up again, since released
+# cells keep their size. Where a released driver gains four or more new
+# loads, they move behind a new buffer at their centre, so the released net
+# keeps its released load.
 set isolated_nets 0
 set isolated_loads 0
 set load_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
@@ -172,23 +173,53 @@ puts $report "released_nets_buffered $isolated_nets loads $isolated_loads"
 
 # NEW CLOCK GATES
 
-# The netlist change hangs a new clock gate on a leaf net of the released
-# tree. Released clock gates hang one level higher, on the net that feeds the
-# leaf buffers, and drive up to 32 flops themselves, so the new gates move up
-# to that net and take the largest drive, for their 24 flops each. Their
-# flops then lie about 11 ps behind the latest released ones, within the
-# limits of insertion delay and skew.
+# The netlist change hangs a new clock gate on some net of the released tree
+# near its flops, and the nets of the tree lie at unlike depths, so the new
+# flops could take their clock far ahead of or behind the released flops
+# that feed them. Each new gate hangs instead on the clock net of the nearest
+# released clock gate that takes the same clock port through buffers alone,
+# where the tree builder balanced the released gates, and takes the largest
+# drive, for its 24 flops.
+# The clock port at the root of a net, through clock buffers alone. A net
+# below another clock gate has no such root, since a gate hung there would
+# take that gate's enable too.
+proc clock_root {net} {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      foreach bterm [$net getBTerms] { return [$bterm getName] }
+      return ""
+    }
+    if { ![string match BUF* [[[$driver getInst] getMaster] getName]] } { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } { return "" }
+  }
+  error "clock net [$net getName] is deeper than 64 levels"
+}
+set released_gates {}
+foreach inst [$block getInsts] {
+  if { [dict exists $start [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] } {
+    lappend released_gates $inst
+  }
+}
 foreach inst [$block getInsts] {
   if { [dict exists $start [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]] } { continue }
   $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
   set clock_pin [$inst findITerm CLK]
-  set leaf [[$clock_pin getNet] getFirstOutput]
-  if { $leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]] } {
-    set trunk [[[$leaf getInst] findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $trunk
+  set root [clock_root [$clock_pin getNet]]
+  if { $root eq "" } { error "[$inst getName] hangs on [[$clock_pin getNet] getName], which no clock port drives through buffers" }
+  set nearest ""
+  set best ""
+  foreach gate $released_gates {
+    set net [[$gate findITerm CLK] getNet]
+    if { $net eq "NULL" || [clock_root $net] ne $root } { continue }
+    set d [distance [center $gate] [center $inst]]
+    if { $best eq "" || $d < $best } { set best $d ; set nearest $gate }
   }
-  puts $report "clock_gate [$inst getName] ICGx8DC_ASAP7_75t_L on [[$clock_pin getNet] getName]"
+  if { $nearest eq "" } { error "no released clock gate on the clock of [$inst getName] ($root)" }
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm CLK] getNet]
+  puts $report "clock_gate [$inst getName] ICGx8DC_ASAP7_75t_L on [[$clock_pin getNet] getName], beside [$nearest getName]"
 
   # The new flops lie spread along their loads, and one gate gives them a
   # clock edge of 69 ps at TT (limit 60 ps). The eastern half of each group
@@ -383,10 +414,11 @@ puts $report "routed_first $result"
 
 # Slew, load and fanout first, then setup and hold at both corners. Each round
 # routes and extracts its repairs, so the next one works from the routed
-# wires. Setup is repaired to zero slack only, so that paths which the change
+# wires. Setup is repaired to a margin of 10 ps, below the released layout's
+# worst slack at SS (24.2 ps on release 1.5), so that paths which the change
 # did not touch keep their released cells and wires. The hold margin is that
 # of the released stages. Released cells stay where they are.
-set setup_margin 0
+set setup_margin 10
 set hold_margin 5
 # Released cells on a path that still misses change to the SLVT cell of the
 # same function and drive. The flavours share their footprint and pins, so the

@@ -116,37 +116,23 @@ reason = "zone sums and row index, held for at least 240 lines after the toggle 
 # The released layout is the start. Its ports, pins, outline, placement and
 # clock tree stay, with two kinds of exception. The clock tree gains the 56
 # new flops, the 2 new clock gates of the saturation count and a copy of each
-# gate. The placement loses the 154 released gates that the netlist change
-# leaves without a load: 115 in the cones of the stress update's new stress
-# (u_upd.in_stress), whose adders the saturation flags now share, 38 in the
-# register file's read data (u_regs.ack_rdata) and 1 in the bridge's address
-# decode. The list is the ECO stage's removed_cells.txt.
+# gate. The placement loses the 38 released gates that the netlist change
+# leaves without a load: 37 in the register file's read data
+# (u_regs.ack_rdata), which gains STRESS_SAT, and 1 in the bridge's address
+# decode, which gains its offset. The list is the ECO stage's
+# removed_cells.txt. The stress update's logic stays whole: the saturation
+# flags load the released carry.
 [frozen]
 start = "build/spittal_osc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "new flops and clock gates of the saturation count join the tree, and gates of the cones that the change rebuilds are removed"
+reason = "new flops and clock gates of the saturation count join the tree, and gates of the read data and address decode that the change rebuilds are removed"
 except = [
-  "u_enc.s0_sat*", "u_enc.u_sat_count.*", "u_upd.in_sat*",
-  "_074761_", "_075319_", "_075320_", "_075437_", "_075479_", "_075480_", "_075481_", "_075482_",
-  "_075484_", "_075485_", "_075486_", "_075488_", "_075502_", "_075503_", "_075504_", "_075505_",
-  "_075506_", "_075507_", "_075522_", "_075523_", "_075524_", "_075525_", "_075526_", "_075591_",
-  "_075612_", "_080858_", "_080943_", "_081017_", "_081018_", "_081019_", "_081020_", "_081021_",
-  "_081023_", "_081024_", "_081025_", "_081026_", "_081027_", "_081028_", "_081029_", "_081031_",
-  "_081032_", "_081033_", "_081034_", "_081035_", "_081036_", "_081041_", "_081042_", "_081043_",
-  "_081044_", "_081045_", "_081046_", "_081047_", "_081048_", "_081049_", "_081051_", "_081052_",
-  "_081053_", "_081054_", "_081055_", "_081056_", "_081057_", "_081058_", "_081060_", "_081061_",
-  "_081062_", "_081063_", "_081064_", "_081065_", "_081068_", "_081069_", "_081070_", "_081071_",
-  "_081072_", "_081074_", "_081075_", "_081076_", "_081077_", "_081078_", "_081079_", "_081080_",
-  "_081081_", "_081082_", "_081083_", "_081084_", "_081085_", "_081086_", "_087369_", "_087809_",
-  "_087850_", "_087871_", "_095591_", "_095592_", "_095593_", "_095595_", "_095596_", "_095597_",
-  "_095604_", "_095605_", "_095606_", "_095608_", "_095609_", "_095610_", "_095611_", "_095612_",
-  "_095613_", "_095614_", "_095615_", "_095861_", "_095862_", "_095863_", "_095864_", "_095865_",
-  "_095866_", "_095867_", "_100112_", "_100114_", "_100115_", "_100116_", "_100117_", "_101020_",
-  "_101024_", "_101029_", "_101033_", "_101053_", "_101085_", "_103908_", "_103909_", "_103910_",
-  "_103914_", "_105189_", "_105190_", "_105191_", "_105192_", "_105193_", "_105194_", "_105196_",
-  "_107341_", "_107347_", "_107353_", "_107355_", "_107651_", "_107671_", "_107673_", "_110565_",
-  "_111921_", "_111928_", "_113745_", "_113751_", "_115262_", "_117287_", "remap8881", "remap8882",
-  "remap8987", "rebuffer12063"
+  "u_enc.s0_sat*", "u_enc.u_sat_count.*", "u_upd.in_sat*", "_074761_", "_075319_", "_075320_",
+  "_075437_", "_075479_", "_075480_", "_075481_", "_075482_", "_075484_", "_075485_", "_075486_",
+  "_075488_", "_075502_", "_075503_", "_075504_", "_075505_", "_075506_", "_075507_", "_075522_",
+  "_075523_", "_075524_", "_075525_", "_075526_", "_075591_", "_075612_", "_087809_", "_087850_",
+  "_087871_", "_101020_", "_101024_", "_101029_", "_101033_", "_101053_", "_101085_", "_107651_",
+  "_107671_", "_107673_", "_111928_"
 ]
 
 # ECO TARGETS
