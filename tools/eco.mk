@@ -70,9 +70,22 @@ eco-synth: $(ECO_DIR)/synth/synth.v
 
 # LAYOUT
 
-$(ECO_DIR)/netlist/target.v: $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final/final.odb flow/eco_netlist.py
+# The patched netlist takes the released scan chains, and then the released
+# logic in front of the stress update's registers, from release 1.0's final
+# netlist, so that the saturation flags load the carry that the released
+# adders compute (flow/eco_graft.py).
+ECO_GRAFT_KEEP := u_upd.in_stress
+ECO_GRAFT_MATCH := u_upd.in_sat
+ECO_GRAFT_LIBS = $(EQCHECK_LIBS)
+
+$(ECO_DIR)/netlist/chained.v: $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final/final.odb flow/eco_netlist.py
 	@mkdir -p $(ECO_DIR)/netlist
 	python3 flow/eco_netlist.py $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/cts/chains.txt $@
+
+$(ECO_DIR)/netlist/target.v: $(ECO_DIR)/netlist/chained.v $(BUILD_DIR)/final/final.odb flow/eco_graft.py
+	python3 flow/eco_graft.py $< $(BUILD_DIR)/final/final.v $@ $(ECO_GRAFT_LIBS) \
+	  --keep $(ECO_GRAFT_KEEP) --match $(ECO_GRAFT_MATCH) > $(ECO_DIR)/netlist/graft.txt
+	@cat $(ECO_DIR)/netlist/graft.txt
 
 $(ECO_STAMPS)/eco.sha: $(ECO_DIR)/netlist/target.v $(BUILD_DIR)/final/final.odb FORCE
 	$(call eco_stamp,flow/functional_eco.tcl tools/eco_hooks.tcl $(FLOW_COMMON) constraints/shift.sdc $(ECO_DIR)/netlist/target.v \
@@ -122,6 +135,61 @@ eco-handoff: eco-views eco-power
 	@for kind in $(HANDOFF_FILES); do cp $(ECO_DIR)/final/final.$$kind $(ECO_HANDOFF)/$(DESIGN).$$kind || exit 1; done
 	@cp $(ECO_DIR)/power/power_table.txt $(ECO_HANDOFF)/$(DESIGN).power.txt
 	@ls -l $(ECO_HANDOFF)
+
+# EQUIVALENCE
+
+# The ECO's final netlist against the patched RTL, as equivalence.mk proves
+# release 1.0's placed netlist. The stages of both syntheses are hints: the
+# patched run's for the change, the released run's for the stress update's
+# logic that the netlist takes from release 1.0. The copies of the new clock
+# gates are let pass as copies. Only exit 0 is a proof. The
+# bad case ties the saturation flag of color 0 to the carry of color 1 in the
+# netlist before the layout, and the check must find the difference (exit 1).
+ECO_EQCHECK_ROOT = $(shell readlink -f $(ECO_DIR))/eqcheck
+ECO_EQCHECK_BUDGET ?= 1800
+
+define eco_eqcheck_inputs
+	@rm -rf $(ECO_EQCHECK_ROOT)/$(1)
+	@mkdir -p $(ECO_EQCHECK_ROOT)/$(1)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQCHECK_BOX_LIBS)) --remove-port scan_out \
+	  --findings $(ECO_EQCHECK_ROOT)/$(1)/in/findings.txt -o $(ECO_EQCHECK_ROOT)/$(1)/in/ref.v $(ECO_RTL) \
+	  > $(ECO_EQCHECK_ROOT)/$(1)/ref.log 2>&1 || (tail -20 $(ECO_EQCHECK_ROOT)/$(1)/ref.log; exit 1)
+	@cp -r $(ECO_DIR)/synth/stages $(ECO_EQCHECK_ROOT)/$(1)/in/stages
+	@cp -r $(BUILD_DIR)/synth/stages $(ECO_EQCHECK_ROOT)/$(1)/in/released
+	@libs=$$(printf "'%s', " $(EQCHECK_LIBS)); \
+	  sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET)|" \
+	    -e "s|^hints: \['in/stages'\]$$|hints: ['in/stages', 'in/released']|" tools/eqcheck/job.yaml \
+	    > $(ECO_EQCHECK_ROOT)/$(1)/job.yaml
+	@grep -q "in/released" $(ECO_EQCHECK_ROOT)/$(1)/job.yaml || (echo "eco equivalence: the job takes no released hints"; exit 1)
+	@printf '%s\n' "# The ECO stage copies each new clock gate for the eastern half of its" \
+	  "# flops, with the same clock, enable and test enable." "cloned_gates: allow" >> $(ECO_EQCHECK_ROOT)/$(1)/job.yaml
+endef
+
+define eco_eqcheck_job
+	@cd $(ECO_EQCHECK_ROOT)/$(1) && /usr/bin/time -f '%e' -o wall.txt $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  echo $$? > $(ECO_EQCHECK_ROOT)/$(1)/exit.txt
+	@grep -h 'Verdict' $(ECO_EQCHECK_ROOT)/$(1)/run.log | sed 's/^.*Verdict/Verdict/' | cut -c1-400
+	@echo "eco $(1): exit $$(cat $(ECO_EQCHECK_ROOT)/$(1)/exit.txt) after $$(tail -1 $(ECO_EQCHECK_ROOT)/$(1)/wall.txt) s"
+endef
+
+.PHONY: eco-equivalence eco-equivalence-bad
+
+eco-equivalence: $(ECO_DIR)/final/final.odb
+	$(call eco_eqcheck_inputs,final)
+	EQCHECK_DB=$(ECO_DIR)/final/final.odb EQCHECK_NETLIST=$(ECO_EQCHECK_ROOT)/final/in/final.v \
+	  EQCHECK_COMPARED=$(ECO_EQCHECK_ROOT)/final/in/net.v BUILD_DIR=$(ECO_DIR) $(ROUTER) tools/eqcheck/netlist.tcl \
+	  > $(ECO_EQCHECK_ROOT)/final/netlist.log 2>&1 || (tail -20 $(ECO_EQCHECK_ROOT)/final/netlist.log; exit 1)
+	$(call eco_eqcheck_job,final)
+	@test "$$(cat $(ECO_EQCHECK_ROOT)/final/exit.txt)" = 0
+
+eco-equivalence-bad: $(ECO_DIR)/netlist/target.v
+	$(call eco_eqcheck_inputs,bad)
+	python3 tests/cases/bad_eco_graft_carry.py $(ECO_DIR)/netlist/target.v $(ECO_DIR)/netlist/graft.txt \
+	  $(ECO_EQCHECK_ROOT)/bad/in/net.v
+	$(call eco_eqcheck_job,bad)
+	@if [ "$$(cat $(ECO_EQCHECK_ROOT)/bad/exit.txt)" != 1 ]; then \
+	  echo "eco-equivalence-bad: the check did not find the flag on another color's carry"; exit 1; fi
+	@echo "eco-equivalence-bad: the flag on another color's carry was found as it should be"
 
 # SIGN-OFF
 
