@@ -141,8 +141,10 @@ eco-handoff: eco-views eco-power
 # The ECO's final netlist against the patched RTL, as equivalence.mk proves
 # release 1.0's placed netlist. The stages of both syntheses are hints: the
 # patched run's for the change, the released run's for the stress update's
-# logic that the netlist takes from release 1.0. The copies of the new clock
-# gates are let pass as copies. Only exit 0 is a proof. The
+# logic that the netlist takes from release 1.0. The compared netlist has each
+# copy of a new clock gate merged into its gate, after a check that both have
+# the same master and nets (tools/eqcheck/netlist.tcl). Only exit 0 is a
+# proof. The
 # bad case ties the saturation flag of color 0 to the carry of color 1 in the
 # netlist before the layout, and the check must find the difference (exit 1).
 ECO_EQCHECK_ROOT = $(shell readlink -f $(ECO_DIR))/eqcheck
@@ -161,8 +163,6 @@ define eco_eqcheck_inputs
 	    -e "s|^hints: \['in/stages'\]$$|hints: ['in/stages', 'in/released']|" tools/eqcheck/job.yaml \
 	    > $(ECO_EQCHECK_ROOT)/$(1)/job.yaml
 	@grep -q "in/released" $(ECO_EQCHECK_ROOT)/$(1)/job.yaml || (echo "eco equivalence: the job takes no released hints"; exit 1)
-	@printf '%s\n' "# The ECO stage copies each new clock gate for the eastern half of its" \
-	  "# flops, with the same clock, enable and test enable." "cloned_gates: allow" >> $(ECO_EQCHECK_ROOT)/$(1)/job.yaml
 endef
 
 define eco_eqcheck_job
@@ -176,7 +176,7 @@ endef
 
 eco-equivalence: $(ECO_DIR)/final/final.odb
 	$(call eco_eqcheck_inputs,final)
-	EQCHECK_DB=$(ECO_DIR)/final/final.odb EQCHECK_NETLIST=$(ECO_EQCHECK_ROOT)/final/in/final.v \
+	EQCHECK_DB=$(ECO_DIR)/final/final.odb EQCHECK_NETLIST=$(ECO_EQCHECK_ROOT)/final/in/final.v EQCHECK_MERGE_COPIES=1 \
 	  EQCHECK_COMPARED=$(ECO_EQCHECK_ROOT)/final/in/net.v BUILD_DIR=$(ECO_DIR) $(ROUTER) tools/eqcheck/netlist.tcl \
 	  > $(ECO_EQCHECK_ROOT)/final/netlist.log 2>&1 || (tail -20 $(ECO_EQCHECK_ROOT)/final/netlist.log; exit 1)
 	$(call eco_eqcheck_job,final)
