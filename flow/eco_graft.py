@@ -23,6 +23,7 @@ Usage: eco_graft.py NEW_NETLIST RELEASED_NETLIST OUT LIBERTY_FILES... \
 PATTERN is a register name up to its first '[' (u_upd.in_stress). Gates of
 the new netlist that served only the grafted registers are dropped.
 """
+import argparse
 import gzip
 import random
 import re
@@ -291,18 +292,90 @@ def bit_key(name):
     return int(match.group(1)) if match else -1
 
 
+def cone_module(name, view, gates, starts, key_of, inputs, outputs, extra):
+    """One cone as a Verilog module of assigns: inputs by start, outputs by register."""
+    nets = {}
+
+    def net_name(net):
+        net = view.resolve(net)
+        if is_constant(net):
+            return "1'b1" if net.endswith('1') else "1'b0"
+        if net in starts:
+            start = key_of(net)
+            if start[0] == 'constant':
+                return "1'b1" if start[1].endswith('1') else "1'b0"
+            return f's_{inputs[start]}'
+        if net not in nets:
+            nets[net] = f'n_{len(nets)}'
+        return nets[net]
+
+    body = []
+    for gate in sorted(gates):
+        master, pins = view.netlist['instances'][gate]
+        for pin in view.outputs(master):
+            if pin not in pins:
+                continue
+            expression = view.functions[master][pin]
+            def operand(match):
+                return net_name(pins[match.group(0)])
+            expression = re.sub(r'\b[A-Za-z_]\w*\b', operand, expression)
+            expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
+            body.append(f'  assign {net_name(pins[pin])} = {expression};')
+    for index, (net, invert) in enumerate(outputs):
+        body.append(f'  assign o_{index} = {"~" if invert else ""}{net_name(net)};')
+    body += extra
+    ports = [f's_{index}' for index in range(len(inputs))] + [f'o_{index}' for index in range(len(outputs))]
+    lines = [f'module {name} ({", ".join(ports)});']
+    lines += [f'  input s_{index};' for index in range(len(inputs))]
+    lines += [f'  output o_{index};' for index in range(len(outputs))]
+    lines += [f'  wire {wire};' for wire in sorted(nets.values())]
+    return '\n'.join(lines + body + ['endmodule', ''])
+
+
+def write_cones(folder, new_view, new_gates, new_starts, new_roots, released_view, released_gates, released_starts,
+                released_roots, start_net, kept, matched, connections, inverted):
+    """The new netlist's cone and the grafted one, with the same ports, for a combinational proof."""
+    import os
+    os.makedirs(folder, exist_ok=True)
+
+    def new_key(net):
+        return new_starts[new_view.resolve(net)]
+
+    def released_key(net):
+        mapped = start_net[released_view.resolve(net)]
+        if is_constant(mapped):
+            return ('constant', mapped)
+        return new_view.start_of(mapped)
+
+    keys = {new_key(net) for net in new_starts} | {released_key(net) for net in released_starts}
+    keys = sorted(key for key in keys if key[0] != 'constant')
+    inputs = {key: index for index, key in enumerate(keys)}
+    registers = kept + matched
+    new_outputs = [(new_roots[name], False) for name in registers]
+    released_outputs = [(released_roots[name], False) for name in kept]
+    released_outputs += [(connections[name], name in inverted) for name in matched]
+    with open(os.path.join(folder, 'new_cone.v'), 'w') as handle:
+        handle.write(cone_module('cone_new', new_view, new_gates, new_starts, new_key, inputs, new_outputs, []))
+    with open(os.path.join(folder, 'released_cone.v'), 'w') as handle:
+        handle.write(cone_module('cone_released', released_view, released_gates, released_starts, released_key,
+                                 inputs, released_outputs, []))
+    with open(os.path.join(folder, 'outputs.txt'), 'w') as handle:
+        for index, name in enumerate(registers):
+            handle.write(f'o_{index} {plain(name)}\n')
+
+
 def main():
-    arguments = sys.argv[1:]
-    if '--keep' not in arguments or '--match' not in arguments:
-        fail(__doc__.split('Usage: ')[1].split('\n\n')[0])
-    keep_at = arguments.index('--keep')
-    match_at = arguments.index('--match')
-    new_path, released_path, out_path = arguments[:3]
-    liberty = arguments[3:min(keep_at, match_at)]
-    keep_patterns = arguments[keep_at + 1:match_at] if keep_at < match_at else arguments[keep_at + 1:]
-    match_patterns = arguments[match_at + 1:] if match_at > keep_at else arguments[match_at + 1:keep_at]
-    if not liberty or not keep_patterns or not match_patterns:
-        fail('give Liberty files, --keep patterns and --match patterns')
+    parser = argparse.ArgumentParser(description='Puts the released logic of chosen registers into the ECO netlist.')
+    parser.add_argument('new_netlist')
+    parser.add_argument('released_netlist')
+    parser.add_argument('out')
+    parser.add_argument('liberty', nargs='+')
+    parser.add_argument('--keep', nargs='+', required=True)
+    parser.add_argument('--match', nargs='+', required=True)
+    parser.add_argument('--cones', help='folder for the two cones as Verilog modules, for a proof')
+    options = parser.parse_args()
+    new_path, released_path, out_path = options.new_netlist, options.released_netlist, options.out
+    liberty, keep_patterns, match_patterns = options.liberty, options.keep, options.match
 
     functions, output_pins, sequential = read_liberty(liberty)
     new = read_netlist(new_path)
@@ -517,6 +590,10 @@ def main():
     lines.append('endmodule')
     with open(out_path, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
+
+    if options.cones:
+        write_cones(options.cones, new_view, new_gates, new_starts, new_roots, released_view, released_gates,
+                    released_starts, released_roots, start_net, kept, matched, connections, inverted)
 
     print(f'eco_graft: {len(kept)} registers keep the released cone of {len(released_gates)} gates; '
           f'{len(dropped)} new gates dropped, {len(renamed)} new nets renamed')

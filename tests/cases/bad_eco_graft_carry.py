@@ -1,38 +1,32 @@
 """Bad case of the ECO's equivalence check: the saturation flag of color 0
-takes the carry of color 1.
+loads the data of color 1's flag.
 
-Reads the ECO's netlist before the layout and the graft's report, which names
-the released net that each flag loads, ties u_upd.in_sat[0] to the net of
-u_upd.in_sat[1], and writes the copy that the check compares: without the
-scan outputs, as the reference has none.
+Reads the compared netlist (scan outputs already taken off), ties the data
+input of u_upd.in_sat[0] to the net on the data input of u_upd.in_sat[1],
+and writes the copy over it.
 
-Usage: bad_eco_graft_carry.py TARGET_V GRAFT_TXT OUT_V
+Usage: bad_eco_graft_carry.py NETLIST
 """
 import re
 import sys
 
-target, report, out = sys.argv[1:4]
+netlist = sys.argv[1]
+text = open(netlist).read()
 
-carry = {}
-for line in open(report):
-    match = re.match(r'eco_graft: u_upd\.in_sat\[(\d)\]\S* takes released net (\S+) \(as is\)', line)
-    if match:
-        carry[int(match.group(1))] = match.group(2)
-if 0 not in carry or 1 not in carry or carry[0] == carry[1]:
-    sys.exit(f'{report}: no two distinct carries for colors 0 and 1')
 
-text = open(target).read()
-flop = re.compile(r'(\\u_upd\.in_sat\[0\]\S*\s*\((?:[^;]*?))\.D\(' + re.escape(carry[0]) + r'\)', re.S)
-text, count = flop.subn(lambda match: match.group(1) + f'.D({carry[1]})', text)
+def data_net(bit):
+    match = re.search(r'\\u_upd\.in_sat\[' + bit + r'\]\S*\s*\([^;]*?\.D\(([^()]+)\)', text, re.S)
+    if not match:
+        sys.exit(f'{netlist}: no data input of u_upd.in_sat[{bit}]')
+    return match.group(1).strip()
+
+
+own, other = data_net('0'), data_net('1')
+if own == other:
+    sys.exit(f'{netlist}: both flags already load {own}')
+flop = re.compile(r'(\\u_upd\.in_sat\[0\]\S*\s*\([^;]*?)\.D\(' + re.escape(own) + r'\)', re.S)
+text, count = flop.subn(lambda match: match.group(1) + f'.D({other})', text)
 if count != 1:
-    sys.exit(f'{target}: u_upd.in_sat[0] loads {carry[0]} {count} times, not once')
-
-# The scan outputs leave the port list, their declaration and their assigns
-text, ports = re.subn(r',\s*scan_out\)', ')', text, count=1)
-text, declared = re.subn(r'^\s*output \[\d+:0\] scan_out;\n', '', text, count=1, flags=re.M)
-text, assigned = re.subn(r'^\s*assign scan_out\[\d+\] = .*;\n', '', text, flags=re.M)
-if ports != 1 or declared != 1 or assigned == 0:
-    sys.exit(f'{target}: scan_out not found as the last port, one declaration and its assigns')
-
-open(out, 'w').write(text)
-print(f'bad_eco_graft_carry: u_upd.in_sat[0] loads {carry[1]}, the carry of color 1, in place of {carry[0]}')
+    sys.exit(f'{netlist}: u_upd.in_sat[0] loads {own} {count} times, not once')
+open(netlist, 'w').write(text)
+print(f'bad_eco_graft_carry: u_upd.in_sat[0] loads {other}, the data of color 1\'s flag, in place of {own}')
