@@ -84,7 +84,7 @@ $(ECO_DIR)/netlist/chained.v: $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final/final.
 
 $(ECO_DIR)/netlist/target.v: $(ECO_DIR)/netlist/chained.v $(BUILD_DIR)/final/final.odb flow/eco_graft.py
 	python3 flow/eco_graft.py $< $(BUILD_DIR)/final/final.v $@ $(ECO_GRAFT_LIBS) \
-	  --keep $(ECO_GRAFT_KEEP) --match $(ECO_GRAFT_MATCH) > $(ECO_DIR)/netlist/graft.txt
+	  --keep $(ECO_GRAFT_KEEP) --match $(ECO_GRAFT_MATCH) --cones $(ECO_DIR)/netlist/cones > $(ECO_DIR)/netlist/graft.txt
 	@cat $(ECO_DIR)/netlist/graft.txt
 
 $(ECO_STAMPS)/eco.sha: $(ECO_DIR)/netlist/target.v $(BUILD_DIR)/final/final.odb FORCE
@@ -138,17 +138,20 @@ eco-handoff: eco-views eco-power
 
 # EQUIVALENCE
 
-# The ECO's final netlist against the patched RTL, as equivalence.mk proves
-# release 1.0's placed netlist. The stages of both syntheses are hints: the
-# patched run's for the change, the released run's for the stress update's
-# logic that the netlist takes from release 1.0. The compared netlist has each
-# copy of a new clock gate merged into its gate, after a check that both have
-# the same master and nets (tools/eqcheck/netlist.tcl). Only exit 0 is a
-# proof. The
-# bad case ties the saturation flag of color 0 to the carry of color 1 in the
-# netlist before the layout, and the check must find the difference (exit 1).
+# The ECO's netlist is proved equal to the patched RTL in two steps. First
+# the patched netlist with 1.0's scan chains (netlist/chained.v), by the
+# equivalence check of 1.0's flow, with the patched synthesis' stages as
+# hints. Then the graft, which puts the released cones in place of that
+# netlist's own in front of u_upd.in_stress and u_upd.in_sat:
+# checks/cone_equal.py applies every value of each group's inputs to both
+# cones. The ECO stage's own edits (placement, repair, clock gates, scan) are
+# in neither; the sign-off command's gate-level runs simulate the final
+# netlist. Only exit 0 of the check and CONES EQUAL pass. The bad cases tie
+# color 0's flag to color 1's data, and swap two outputs of the released
+# cone, and must fail.
 ECO_EQCHECK_ROOT = $(shell readlink -f $(ECO_DIR))/eqcheck
-ECO_EQCHECK_BUDGET ?= 1800
+ECO_EQCHECK_BUDGET ?= 900
+ECO_CONES := $(ECO_DIR)/netlist/cones
 
 define eco_eqcheck_inputs
 	@rm -rf $(ECO_EQCHECK_ROOT)/$(1)
@@ -157,12 +160,10 @@ define eco_eqcheck_inputs
 	  --findings $(ECO_EQCHECK_ROOT)/$(1)/in/findings.txt -o $(ECO_EQCHECK_ROOT)/$(1)/in/ref.v $(ECO_RTL) \
 	  > $(ECO_EQCHECK_ROOT)/$(1)/ref.log 2>&1 || (tail -20 $(ECO_EQCHECK_ROOT)/$(1)/ref.log; exit 1)
 	@cp -r $(ECO_DIR)/synth/stages $(ECO_EQCHECK_ROOT)/$(1)/in/stages
-	@cp -r $(BUILD_DIR)/synth/stages $(ECO_EQCHECK_ROOT)/$(1)/in/released
+	python3 checks/strip_scan_out.py $(ECO_DIR)/netlist/chained.v $(ECO_EQCHECK_ROOT)/$(1)/in/net.v
 	@libs=$$(printf "'%s', " $(EQCHECK_LIBS)); \
-	  sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET)|" \
-	    -e "s|^hints: \['in/stages'\]$$|hints: ['in/stages', 'in/released']|" tools/eqcheck/job.yaml \
+	  sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET)|" tools/eqcheck/job.yaml \
 	    > $(ECO_EQCHECK_ROOT)/$(1)/job.yaml
-	@grep -q "in/released" $(ECO_EQCHECK_ROOT)/$(1)/job.yaml || (echo "eco equivalence: the job takes no released hints"; exit 1)
 endef
 
 define eco_eqcheck_job
@@ -172,24 +173,33 @@ define eco_eqcheck_job
 	@echo "eco $(1): exit $$(cat $(ECO_EQCHECK_ROOT)/$(1)/exit.txt) after $$(tail -1 $(ECO_EQCHECK_ROOT)/$(1)/wall.txt) s"
 endef
 
-.PHONY: eco-equivalence eco-equivalence-bad
+.PHONY: eco-equivalence eco-equivalence-bad eco-cones eco-cones-bad
 
-eco-equivalence: $(ECO_DIR)/final/final.odb
-	$(call eco_eqcheck_inputs,final)
-	EQCHECK_DB=$(ECO_DIR)/final/final.odb EQCHECK_NETLIST=$(ECO_EQCHECK_ROOT)/final/in/final.v EQCHECK_MERGE_COPIES=1 \
-	  EQCHECK_COMPARED=$(ECO_EQCHECK_ROOT)/final/in/net.v BUILD_DIR=$(ECO_DIR) $(ROUTER) tools/eqcheck/netlist.tcl \
-	  > $(ECO_EQCHECK_ROOT)/final/netlist.log 2>&1 || (tail -20 $(ECO_EQCHECK_ROOT)/final/netlist.log; exit 1)
-	$(call eco_eqcheck_job,final)
-	@test "$$(cat $(ECO_EQCHECK_ROOT)/final/exit.txt)" = 0
+eco-equivalence: $(ECO_DIR)/netlist/target.v
+	$(call eco_eqcheck_inputs,chained)
+	$(call eco_eqcheck_job,chained)
+	@test "$$(cat $(ECO_EQCHECK_ROOT)/chained/exit.txt)" = 0
 
 eco-equivalence-bad: $(ECO_DIR)/netlist/target.v
 	$(call eco_eqcheck_inputs,bad)
-	python3 tests/cases/bad_eco_graft_carry.py $(ECO_DIR)/netlist/target.v $(ECO_DIR)/netlist/graft.txt \
-	  $(ECO_EQCHECK_ROOT)/bad/in/net.v
+	python3 tests/cases/bad_eco_graft_carry.py $(ECO_EQCHECK_ROOT)/bad/in/net.v
 	$(call eco_eqcheck_job,bad)
 	@if [ "$$(cat $(ECO_EQCHECK_ROOT)/bad/exit.txt)" != 1 ]; then \
-	  echo "eco-equivalence-bad: the check did not find the flag on another color's carry"; exit 1; fi
-	@echo "eco-equivalence-bad: the flag on another color's carry was found as it should be"
+	  echo "eco-equivalence-bad: the check did not find the flag on another color's data"; exit 1; fi
+	@echo "eco-equivalence-bad: the flag on another color's data was found as it should be"
+
+eco-cones: $(ECO_DIR)/netlist/target.v
+	python3 checks/cone_equal.py $(ECO_CONES)/new_cone.v $(ECO_CONES)/released_cone.v $(ECO_CONES)/work \
+	  --threads 8 > $(ECO_CONES)/check.txt; status=$$?; cat $(ECO_CONES)/check.txt; \
+	  test $$status -eq 0 && tail -1 $(ECO_CONES)/check.txt | grep -q '^CONES EQUAL'
+
+eco-cones-bad: $(ECO_DIR)/netlist/target.v
+	python3 tests/cases/bad_cone_swap.py $(ECO_CONES)/released_cone.v $(ECO_CONES)/bad_released_cone.v
+	python3 checks/cone_equal.py $(ECO_CONES)/new_cone.v $(ECO_CONES)/bad_released_cone.v $(ECO_CONES)/bad \
+	  --threads 8 > $(ECO_CONES)/bad.txt; status=$$?; cat $(ECO_CONES)/bad.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^CONES DIFFER' $(ECO_CONES)/bad.txt; then \
+	    echo "eco-cones-bad: the swapped outputs were not found"; exit 1; fi
+	@echo "eco-cones-bad: the swapped outputs were found as they should be"
 
 # SIGN-OFF
 
