@@ -53,7 +53,8 @@ ci-eco:
 # SIGN-OFF
 
 # Release 1.0 from the committed files to GDS, then its ECO for release 1.1,
-# then the sign-off command and the project's own checks on each, and last
+# then the sign-off command and the project's own checks on each (for the
+# ECO also the two steps of its equivalence proof), and last
 # the 1,200 MHz grade and the compact derivative in the same way. The checks
 # read the flow's files without naming them as prerequisites, so the views are
 # built first and the rest may then run side by side under -j. The levels take
@@ -67,7 +68,8 @@ signoff:
 	  VT_STAGE=final CLOCK_STAGE=final RESET_X_NETLIST=$(BUILD_DIR)/final/final.v RESET_PATHS_STAGE=final \
 	  FLOORPLAN_STAGES="global_place detail_place final" \
 	  CLOCK_SPEF_slow=$(BUILD_DIR)/final/final.slow.spef CLOCK_SPEF_fast=$(BUILD_DIR)/final/final.fast.spef || status=1; \
-	$(MAKE) -k eco-signoff-run eco-checks eco-power eco-handoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) -k eco-signoff-run eco-checks eco-power eco-handoff eco-equivalence eco-cones \
+	  ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) grade-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) compact-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
