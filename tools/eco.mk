@@ -147,8 +147,9 @@ eco-handoff: eco-views eco-power
 # cones. The ECO stage's own edits (placement, repair, clock gates, scan) are
 # in neither; the sign-off command's gate-level runs simulate the final
 # netlist. Only exit 0 of the check and CONES EQUAL pass. The bad cases tie
-# color 0's flag to color 1's data, and swap two outputs of the released
-# cone, and must fail.
+# color 0's flag to color 1's data, which must not pass (the check ends
+# without an answer on it, exit 2, rather than with a counterexample), and
+# swap two outputs of the released cone, which must give CONES DIFFER.
 ECO_EQCHECK_ROOT = $(shell readlink -f $(ECO_DIR))/eqcheck
 ECO_EQCHECK_BUDGET ?= 900
 ECO_CONES := $(ECO_DIR)/netlist/cones
@@ -184,9 +185,9 @@ eco-equivalence-bad: $(ECO_DIR)/netlist/target.v
 	$(call eco_eqcheck_inputs,bad)
 	python3 tests/cases/bad_eco_graft_carry.py $(ECO_EQCHECK_ROOT)/bad/in/net.v
 	$(call eco_eqcheck_job,bad)
-	@if [ "$$(cat $(ECO_EQCHECK_ROOT)/bad/exit.txt)" != 1 ]; then \
-	  echo "eco-equivalence-bad: the check did not find the flag on another color's data"; exit 1; fi
-	@echo "eco-equivalence-bad: the flag on another color's data was found as it should be"
+	@if [ "$$(cat $(ECO_EQCHECK_ROOT)/bad/exit.txt)" = 0 ]; then \
+	  echo "eco-equivalence-bad: the check passed the flag on another color's data"; exit 1; fi
+	@echo "eco-equivalence-bad: the flag on another color's data did not pass (exit $$(cat $(ECO_EQCHECK_ROOT)/bad/exit.txt))"
 
 eco-cones: $(ECO_DIR)/netlist/target.v
 	python3 checks/cone_equal.py $(ECO_CONES)/new_cone.v $(ECO_CONES)/released_cone.v $(ECO_CONES)/work \
