@@ -5,8 +5,12 @@ design = "eco/design.json"
 # machine, which is the time-out at a patience of 3.
 patience = 5
 
+# The ECO stage takes the patched netlist with 1.0's chains and the released
+# cones in front of the stress update's registers (netlist/target.v), not
+# synthesis' own netlist, whose cones there differ in structure. make
+# eco-equivalence and make eco-cones prove target.v equal to the patched RTL.
 [files]
-synth = "build/spittal_osc_eco/synth/synth.v"
+synth = "build/spittal_osc_eco/netlist/target.v"
 def = "build/spittal_osc_eco/final/final.def"
 gds = "build/spittal_osc_eco/final/final.gds"
 
