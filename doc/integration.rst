@@ -10,19 +10,17 @@ nine SRAM macros. ``make handoff`` collects its views in
 Liberty timing models at the slow, typical and fast corners, SPEF, the SDC of
 the func and shift modes, and the power table at three loads. Ports and
 registers are in ``doc/interface.rst`` and the budgets are derived in
-``doc/spec.rst``. Figures from a build of 1.0 come from release 1.5's
-release run s21 and name it. The ``pix_out_valid`` arc is that of run s20,
-1.5's first layout, whose netlist differs from s21's only in the names of the
-drain queue's registers. The sections on the ECO, the grade and the
-derivative keep the figures of the runs they name (s20's first ECO layout,
-which was not signed off, and the release runs of 1.2 and 1.3), because
-they were not derived again from s21.
+``doc/spec.rst``. Each figure names the run that made it. The figures of
+all four levels come from run s23, the release run of release 1.6, which
+signed off each level from one ``make signoff``. The ``pix_out_valid`` arc
+is that of run s20, 1.5's first layout, whose netlist differs from s23's
+only in the names of the drain queue's registers.
 
 Outline and pins
 ----------------
 
 The die is 239.598 x 160.92 um (38,556 um2) and the core 235.278 x 156.6 um,
-with a margin of 2.16 um on every side (run s21). The 548 signal pins lie on
+with a margin of 2.16 um on every side (run s23). The 548 signal pins lie on
 M4 at the west and east edges and on M5 at the north and south edges:
 
 =====  ======================================  =====  ============================
@@ -80,7 +78,7 @@ Clocks
 
 The core clock enters at the southwest corner on M5 and runs on an M6 and M7
 trunk to the first branch of the tree at (123.6, 93.7) um, near the centre of
-the flops at (114.2, 84.8) um (run s21). The fabric clock enters on the south
+the flops at (114.2, 84.8) um (run s23). The fabric clock enters on the south
 edge among the bus pins. The two clocks are asynchronous, and the only
 crossing is the bus bridge inside the block, so the chip needs no relation
 between them.
@@ -93,15 +91,15 @@ Typ (TT)     194.6 to 230.9        215.5     74.8 to 82.9          79.1
 Fast (FF)    169.5 to 201.2        186.8     63.4 to 71.3          67.5
 ===========  ====================  ========  ====================  ========
 
-We read the insertion delay from the clock pins of each Liberty view (run s21).
+We read the insertion delay from the clock pins of each Liberty view (run s23).
 Their ``min_clock_tree_path`` and ``max_clock_tree_path`` groups give, against
 the transition at the pin, the earliest and the latest arrival at a register.
 The table gives them for an ideal rising edge, and a 20 ps transition adds 3
 to 5 ps. The mean over all registers of the clock is timed from the pin of the
-routed netlist with the constraints and parasitics of the views (run s21).
+routed netlist with the constraints and parasitics of the views (run s23).
 The flow's report of clocks (``logs/final.log``) reads 290.2 ps at slow and
 196.0 ps at fast, and the sign-off run 293.1, 231.4 and 198.6 ps at SS, TT
-and FF (run s21), because both count the BUFx2 that ``constraints/func.sdc``
+and FF (run s23), because both count the BUFx2 that ``constraints/func.sdc``
 puts in front of the port. The clock-to-output, setup and hold arcs count
 from the pin and already hold the insertion delay (``pix_out_valid`` leaves
 366.7 to 385.8 ps after an ideal edge into the smallest load at slow, run
@@ -109,7 +107,7 @@ s20), so the chip's timer must not add it again.
 
 The port budgets count from the mean arrival at the slice's registers, and
 the block keeps its port registers within 30 ps of that mean (20.3 ps at
-worst at slow, run s21). The chip's tree must deliver ``core_clk`` to each
+worst at slow, run s23). The chip's tree must deliver ``core_clk`` to each
 slice pin ahead by the slice's mean, so that the mean falls at the clock
 arrival of the chip registers that exchange data with the slice. Any offset
 from that point comes out of the budget on one side. The slices share no
@@ -222,7 +220,7 @@ Chain    Clock       Flops  Chain    Clock       Flops
 3        core_clk    3,538  7        fab_clk     370
 =======  ==========  =====  =======  ==========  =====
 
-The lengths are those of run s21, 25,137 flops in all. Each SI takes the QN
+The lengths are those of run s23, 25,137 flops in all. Each SI takes the QN
 of the flop before it, so the data inverts at every stage and a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. The flow orders the chains
 again after the clock tree, and the pattern generator takes the order from
@@ -232,7 +230,7 @@ again after the clock tree, and the pattern generator takes the order from
 nothing but the SE pins of the 25,137 flops. Scan stitching builds it with 4
 trunk, 20 branch and 220 leaf buffers, and the repairs after the clock tree
 add buffers and inverter pairs, so the final layout holds 1,586 buffers and
-inverters below the port (run s21). ``test_mode`` opens every clock gate and
+inverters below the port (run s23). ``test_mode`` opens every clock gate and
 makes each reset synchronizer pass its port straight through. In function
 both are 0, so the chip ties them low or drives them from its test
 controller.
@@ -241,7 +239,7 @@ Shift mode (``constraints/shift.sdc``) runs both clocks at 10 ns with 300 ps
 of setup uncertainty, holds ``scan_en``, ``test_mode`` and both resets at 1,
 and gives every port a budget of 5 ns from the mean arrival of its clock, with
 a minimum of zero. The worst shift setup slack was +133.4 ps at SS (run
-s21). Capture, with ``test_mode`` high and ``scan_en`` low, is not a timed
+s23). Capture, with ``test_mode`` high and ``scan_en`` low, is not a timed
 mode, and neither is the change of ``scan_en``, so we claim nothing for
 capture at speed.
 
@@ -264,13 +262,13 @@ M5       vertical    0.12   0.072    2.7    over each SRAM, to its M4 bars
 =======  ==========  =====  =======  =====  ==============================
 
 The LEF gives the 22 VDD and 22 VSS straps on M9 as the supply pins, and the
-chip feeds them from above (run s21). The drop figure rests on the package
+chip feeds them from above (run s23). The drop figure rests on the package
 model of ``doc/spec.rst``, IR drop budget, which on this outline has 117 feed
-points on VDD and 126 on VSS (run s21). The sign-off run adds the macro
+points on VDD and 126 on VSS (run s23). The sign-off run adds the macro
 estimates given there, 12.4 mW in all, to the power that the SRAM views give
 for its workload at TT, which makes 39.4 mW of macros in 62.0 mW. It gave a
 static drop of 1.63% (11.4 mV) on VDD and 1.59% (11.1 mV) on VSS, against
-the limit of 2%, worst at the node rows in the northeast corner (run s21).
+the limit of 2%, worst at the node rows in the northeast corner (run s23).
 The model centres a 25 um lattice on the die. A slice pitch that is a
 multiple of 50 um puts every slice at the same offset to a common lattice,
 and where that offset is the model's the figure holds for all four.
@@ -288,34 +286,37 @@ names. For the chip:
 - Ports, pin shapes, pin order, outline and the LEF abstract are those of
   1.0, and the two LEF files are equal byte for byte. The sign-off command's
   frozen check holds them, with the placement and the clock tree, to 1.0's
-  final layout (run s20, 1.5's first ECO layout).
+  final layout (run s23).
 - Firmware sees one more register. An access to 0x0028, which ended with
   ERROR in 1.0, now reads the count and ignores writes. The ID register is
   unchanged, so firmware that must tell the releases apart reads 0x0028
   after a core reset: 1.0 answers ERROR and 1.1 OKAY with 0.
-- Chain 4 holds 56 more flops, 3,594 in all, so the tester's shift takes 56
-  more cycles on it (run s20). The other chains and the order of the
+- Chain 3 holds 56 more flops, 3,594 in all, so the tester's shift takes 56
+  more cycles on it (run s23). The other chains and the order of the
   released flops are unchanged. The order is in
   ``build/spittal_osc_eco/eco/chains.txt``.
 - The GDS, netlist, SPEF and Liberty views are new. The port budgets are
   those of 1.0, and the mean clock arrival at the core registers moves from
-  283.7 to 284.0 ps at slow in the flow's report. The count's two new clock
-  gates load a branch of the released tree, and the released registers below
-  it now arrive later. Three port registers lie below it. Those of
-  ``str_wr_valid``, ``str_rd_ready`` and ``str_rd_valid`` move 25.6, 21.5
-  and 21.5 ps later against the mean at slow and 17 to 21 ps at fast, so
-  ``str_wr_valid`` leaves 21.2 ps after the mean at slow and 26.2 ps after
-  it at fast. The other port registers move by 6 ps at most. No port
-  register lies further than 22.0 ps from the mean at slow or 26.2 ps at
-  fast, against 22.0 and 15.5 ps in 1.0 (run s20).
-- The latest core register arrival in the Liberty views grows by 20 to
-  25 ps, to 299.3 ps at SS, 244.0 ps at TT and 217.0 ps at FF, at released
-  registers below that branch. The earliest arrivals move by 1 ps at most
-  (run s20).
-- The power table is that of the 1.1 database: 26.35 mW at 120 Hz with
-  updates, 14.13 mW at 60 Hz and 1.52 mW idle for the standard cells, against
-  26.30, 14.08 and 1.49 mW in 1.0 (run s20). The shares of the limits are
-  53.6% at 60 Hz and 5.8% idle.
+  290.2 to 290.6 ps at slow in the flow's report. The count's two new clock
+  gates hang on released clock nets beside released gates, and the released
+  registers below those nets now arrive later. Three port registers lie
+  below them: those of ``pix_in_valid``, ``pix_in_sol`` and ``str_wr_valid``
+  move 18.5, 8.6 and 8.6 ps later against the mean at slow and 14.7, 7.8 and
+  7.8 ps at fast. The other port registers move by 3 ps at most. No port
+  register lies further than 14.8 ps from the mean at slow or 14.9 ps at
+  fast, against 20.3 and 10.1 ps in 1.0 (run s23).
+- The latest core register arrival in the Liberty views grows by 9 to 13 ps,
+  to 299.6 ps at SS, 242.6 ps at TT and 214.4 ps at FF, at released
+  registers of ``u_regs.g_inc[9]``, whose clock net also feeds the running
+  count's gate. The earliest arrivals, at the count's own flops, move by
+  2.3 ps at most (run s23). The project's clock check reads an insertion of
+  320.6 ps and a skew of 68.0 ps at SS, against 311.5 and 49.4 ps for 1.0.
+- Hold inside the slice keeps +4.0 ps at FF in the sign-off run (run s23),
+  as in 1.0.
+- The power table is that of the 1.1 database: 26.88 mW at 120 Hz with
+  updates, 14.45 mW at 60 Hz and 1.64 mW idle for the standard cells, against
+  26.81, 14.40 and 1.60 mW in 1.0 (run s23). The shares of the limits are
+  53.8% at 60 Hz and 6.1% idle.
 
 1,200 MHz grade
 ---------------
@@ -323,43 +324,37 @@ names. For the chip:
 The grade ``spittal_osc_1200`` runs the function of release 1.1 at a core
 clock of 1.2 GHz. ``make`` builds its views in
 ``build/spittal_osc_1200/handoff`` with the same file names as 1.0's, and
-either grade can take the slice's place in the chip. The figures below are those of release 1.2's release run s15,
-on a layout from before the port mends of release 1.4 and the write queue of
-release 1.5, and the figures of 1.0 that they are set against come from the
-same run. For the chip:
+either grade can take the slice's place in the chip. The figures below are
+those of release run s23, and so are the figures of 1.0 that they are set
+against. For the chip:
 
-- The footprint is that of 1.0, so the grade takes 1.0's new outline. The
-  outline, ports, pin shapes and pin order are copied from 1.0's floorplan.
-  In run s15 the sign-off command's frozen check held them to 1.0's final
-  layout, and the LEF abstract equalled 1.0's byte for byte. The supply grid
-  and its M9 pins are 1.0's.
+- The footprint is that of 1.0, so the grade takes 1.0's outline. The
+  outline, ports, pin shapes and pin order are copied from 1.0's floorplan,
+  the sign-off command's frozen check holds them to 1.0's final layout, and
+  the LEF abstract equals 1.0's byte for byte. The supply grid and its M9
+  pins are 1.0's.
 - ``core_clk`` runs at 833.33 ps, and the slice must be timed with the
   grade's own Liberty views and SDC files. The port budgets of Port timing
   hold in absolute time, so the chip keeps the same time on its side of each
   port and the slice has 108 ps less on its own. The reset ports reach their
   synchronizers within 833 ps. ``fab_clk`` and the shift mode are
   unchanged.
-- The tree is longer and wider than 1.0's. The Liberty views give the
-  earliest and latest ``core_clk`` arrival at a register as 224.9 to
-  292.5 ps at SS, 177.3 to 234.8 ps at TT and 152.7 to 204.3 ps at FF
-  (1.0: 215.6 to 269.6, 168.5 to 212.2 and 144.2 to 183.8 ps), and the
-  sign-off run puts the mean at 281.7 ps at SS against 269.6 ps for 1.0 (run
-  s15). The chip's tree must deliver the clock ahead by the grade's own
-  mean, 12 ps earlier than for 1.0. The port registers lie within 32.7 ps
-  of that mean at SS, against 25.5 ps for 1.0 and a sign-off bar of 41.7 ps
-  (5% of the period), so the chip has up to 7 ps less skew margin at the
-  ports than with 1.0.
-- Hold inside the slice keeps +7.5 ps at FF in the sign-off run (run s15),
-  against +3.2 ps for 1.0, so the margin for flat timing at the top is a
-  little larger.
-- The power table is that of the grade at its clock: 30.43 mW at 120 Hz
-  with updates, 16.28 mW at 60 Hz and 1.69 mW idle for the standard cells
-  at TT, against 26.15, 13.96 and 1.38 mW in 1.0, with shares of 53.5% and
-  5.6% (run s15). The sign-off IR check counts 69.0 mW with the macro
-  estimates scaled by the clock ratio, and reads a static drop of 1.74%
-  (12.2 mV) on the worst rail against 1.54% for 1.0, with the same grid
-  and package model. A chip that sized its supply for 1.0 must allow for
-  the 13% more power of the grade.
+- The Liberty views give the earliest and latest ``core_clk`` arrival at a
+  register as 238.0 to 297.0 ps at SS, 187.4 to 232.3 ps at TT and 160.0 to
+  199.2 ps at FF (1.0: 235.7 to 290.7, 194.6 to 230.9 and 169.5 to
+  201.2 ps). The flow's report puts the mean at 290.3 ps at slow against
+  290.2 ps for 1.0, so the chip's tree delivers the clock to either grade by
+  the same mean. The project's clock check puts the port registers within
+  23.4 ps of the mean at SS, against 20.1 ps for 1.0 and a sign-off bar of
+  41.7 ps (5% of the period).
+- Hold inside the slice keeps +6.5 ps at FF in the sign-off run, against
+  +4.0 ps for 1.0.
+- The power table is that of the grade at its clock: 31.39 mW at 120 Hz with
+  updates, 16.78 mW at 60 Hz and 1.75 mW idle for the standard cells at TT,
+  against 26.81, 14.40 and 1.60 mW in 1.0, with shares of 53.5% at 60 Hz and
+  5.6% idle. The sign-off IR check reads a static drop of 1.83% on the worst
+  rail against 1.63% for 1.0, with the same grid and package model. A chip
+  that sized its supply for 1.0 must allow for the grade's higher power.
 
 Compact derivative
 ------------------
@@ -369,37 +364,34 @@ release 1.1 at 1.0625 GHz on a smaller outline, with the segment delay and
 the stress FIFO in six ``fakeram_32x46`` macros. ``make`` builds its views in
 ``build/spittal_osc_compact/handoff`` with the same file names as 1.0's. It
 takes a slice's place in the chip with its own abstract, views and package
-model. Its outline for release 1.5 is
-set in ``compact/settings.mk``, and the other figures below are those of
-release 1.3's runs k2 and k3, on the outline of 1.3 and before the port
-mends of release 1.4 and the write queue of release 1.5. The timing, scan
-and power figures of 1.0 that they are set against come from run s7, and
-those of 1.1 from run s12. For the chip:
+model. Its outline is set in ``compact/settings.mk``. The figures below and
+those of 1.0 and 1.1 that they are set against are those of release run
+s23. For the chip:
 
 - The die is 227.34 x 153.09 um (34,804 um2) and the core 223.02 x
   148.77 um, with the same 2.16 um margin, against 239.598 x 160.92 um for
-  1.0 (run s21). The ports, pin layers, pin edges and the order of the pins
-  along each edge are 1.0's, so the chip's channels keep their order. Each
-  pin moves along its edge in proportion to the edge's length. No release
-  run has placed the pins on this outline yet. Run k3 placed them on the 1.3
-  die of 217.134 x 146.07 um as below, and the chip takes the positions on
-  the new outline from the LEF of the derivative's release run:
+  1.0. The ports, pin layers, pin edges and the order of the pins along each
+  edge are 1.0's, so the chip's channels keep their order. Each pin moves
+  along its edge in proportion to the edge's length, and the sign-off
+  command's frozen check holds the ports, pin order and edges to 1.0's final
+  layout. The pins lie as below, and the chip takes their positions from the
+  derivative's LEF:
 
   =====  ======================================  =====  ============================
   Edge   Ports                                   Pins   Span from the SW corner (um)
   =====  ======================================  =====  ============================
-  West   ``pix_in_*``                            51     y 31.55 to 39.42
-  East   ``pix_out_*``                           51     y 39.42 to 56.60
-  North  ``str_rd_*``                            130    x 19.84 to 57.61
-  North  ``str_wr_*``                            130    x 129.08 to 141.47
-  North  ``node_rd_*``                           66     x 183.56 to 193.21
+  West   ``pix_in_*``                            51     y 33.56 to 41.34
+  East   ``pix_out_*``                           51     y 17.20 to 50.32
+  North  ``str_rd_*``                            130    x 19.88 to 52.24
+  North  ``str_wr_*``                            130    x 126.92 to 148.04
+  North  ``node_rd_*``                           66     x 195.71 to 203.53
   South  ``core_clk``                            1      x 4.91
-  South  ``core_rst_n``, ``scan_*``,             19     x 7.74 to 42.92
+  South  ``core_rst_n``, ``scan_*``,             19     x 7.79 to 45.42
          ``test_mode``
-  South  ``fab_clk``, ``fab_rst_n``, ``ahb_*``   100    x 134.27 to 204.44
+  South  ``fab_clk``, ``fab_rst_n``, ``ahb_*``   100    x 140.51 to 214.09
   =====  ======================================  =====  ============================
 
-  With four derivatives in a row the slice pitch of 250 um leaves a channel
+  With four derivatives in a row a slice pitch of 250 um leaves a channel
   of about 23 um and stays a multiple of the bumps' 50 um.
 - The block holds fifteen macros: the nine of 1.0 and six 32x46 macros in two
   columns, at 36% of the core's width west of the emitters and at half the
@@ -407,41 +399,38 @@ those of 1.1 from run s12. For the chip:
   nine, so the chip's DRC and LVS must merge their layouts or carry them as
   black boxes.
 - ``core_clk`` enters at the southwest corner, as in 1.0. The Liberty views
-  give the earliest and latest ``core_clk`` arrival at a register as 198.6 to
-  247.5 ps at SS, 155.5 to 194.6 ps at TT and 132.8 to 166.4 ps at FF (1.0:
-  215.6 to 269.6, 168.5 to 212.2 and 144.2 to 183.8 ps), because the core is
-  smaller and 15,412 core registers hang on the tree against 1.0's 20,906
-  (run k3). The project's clock check on the final SPEF reads
-  an insertion of 267.7 ps and a skew of 51.0 ps at SS, against 288.4 and
-  56.0 ps for 1.0, and the port registers lie within 20.8 ps of the mean at
-  SS against 27.1 ps (run k3). In those runs the chip's tree had to deliver
-  the clock to the derivative about 20 ps later than to 1.0. The port
-  budgets of Port timing hold in absolute time, so the chip must time the
-  derivative with its own views and deliver the clock by its own mean.
-- Hold inside the slice keeps +4.0 ps at FF in the sign-off run (run k2),
-  against +3.2 ps for 1.0, so the chip's flat timing must still check hold
-  inside the slices.
-- Scan keeps its eight chains on the same ports. Chains 0 to 6 hold 2,201
-  or 2,202 core flops each (15,412 in all, against 2,986 or 2,987 in 1.0) and
-  chain 7 the 370 fabric flops, so the tester's core shift was about 785
-  cycles shorter. The macros are not scanned. The order is in
-  ``build/spittal_osc_compact/cts/chains.txt`` (run k3).
-- The standard cells draw 25.37 mW at 120 Hz with updates, 13.57 mW at
-  60 Hz and 1.38 mW idle at TT, against 26.32, 14.07 and 1.42 mW in 1.1,
-  with shares of 53.5% and 5.4% (run k3). The macros draw more: 43.86, 35.82
-  and 27.66 mW at the three loads by their views, against 26.9 mW at every
-  load for the nine of 1.0, because each of the six new macros costs 2.69 pJ
-  in every cycle in which it is clocked. In all the derivative draws
-  about 69 mW at full load against 53 mW for 1.1.
+  give the earliest and latest ``core_clk`` arrival at a register as 222.5 to
+  275.0 ps at SS, 171.3 to 215.8 ps at TT and 144.4 to 184.8 ps at FF (1.0:
+  235.7 to 290.7, 194.6 to 230.9 and 169.5 to 201.2 ps), because the core is
+  smaller and 19,273 core registers hang on the tree against 1.0's 24,767.
+  The project's clock check on the final SPEF reads an insertion of 290.1 ps
+  and a skew of 50.9 ps at SS, against 311.5 and 49.4 ps for 1.0. The flow's report
+  puts the mean at 269.5 ps at slow against 290.2 ps for 1.0, so the chip's
+  tree must deliver the clock to the derivative about 21 ps later than to
+  1.0, and the project's clock check puts the port registers within 21.6 ps
+  of that mean at SS, against 20.1 ps. The port budgets of Port timing hold in
+  absolute time, so the chip must time the derivative with its own views and
+  deliver the clock by its own mean.
+- Hold inside the slice keeps +2.2 ps at FF in the sign-off run, against
+  +4.0 ps for 1.0, so the chip's flat timing must still check hold inside
+  the slices.
+- Scan keeps its eight chains on the same ports. Chains 0 to 6 hold 2,753
+  or 2,754 core flops each (19,273 in all, against 3,538 or 3,539 in 1.0)
+  and chain 7 the 370 fabric flops, so the tester's core shift is 785 cycles
+  shorter. The macros are not scanned. The order is in
+  ``build/spittal_osc_compact/cts/chains.txt``.
+- The standard cells draw 26.10 mW at 120 Hz with updates, 13.98 mW at 60 Hz
+  and 1.48 mW idle at TT, against 26.88, 14.45 and 1.64 mW in 1.1, with shares
+  of 53.6% at 60 Hz and 5.7% idle. The macros draw more: 43.86, 35.82 and
+  27.66 mW at the three loads by their views, against 26.9 mW at every load
+  for the nine of 1.0, because each of the six new macros costs 2.69 pJ in
+  every cycle in which it is clocked.
 - The grid keeps its layers, widths and pitches on the derivative's outline.
-  On the 1.3 outline the LEF gave 21 VDD and 21 VSS straps on M9 as supply
-  pins, and the package model, which centres the 25 um lattice on the die,
-  left 108 VDD and 135 VSS feed points against 117 each on 1.0 (run k3).
-  The sign-off IR check counts 74.23 mW, with the six macros from their
-  views and the nine's estimates, and reads a static drop of 1.69% (11.8 mV)
-  on VDD and 1.32% on VSS against the limit of 2% (run k2), against 1.54%
-  for 1.0. A chip that sized its supply for 1.0 must allow for about 13 mW
-  more a slice.
+  The LEF gives 21 VDD and 22 VSS straps on M9 as supply pins, against 23
+  each on 1.0, and the package model, which centres the 25 um lattice on the
+  die, leaves 135 VDD and 108 VSS feed points against 117 and 126 on 1.0.
+  The sign-off IR check reads a static drop of 1.61% against the limit of 2%,
+  against 1.63% for 1.0.
 
 What rests on estimates
 -----------------------
@@ -449,7 +438,7 @@ What rests on estimates
 - The SRAMs have a typical view only, which serves every corner with 10%
   derates on their arcs. Paths through the macros, the macro power and the
   IR drop are estimates. The hand-off power table gives the macros 26.9 mW
-  at full load from these views alone (run s21).
+  at full load from these views alone (run s23).
 - The kit has one set of extraction rules, so the slow and fast SPEF come
   from one extraction, the typical model reads the slow file, and no RC
   corner is represented.
@@ -462,6 +451,6 @@ What rests on estimates
 - The block was not timed flat inside a chip. Flat timing can read hold
   inside a block a few ps worse than the block alone. The flow repairs hold
   to a 5 ps margin, but the sign-off run reads the worst hold slack at FF as
-  +4.0 ps (run s21), so the chip's flat timing must be checked for hold
+  +4.0 ps (run s23), so the chip's flat timing must be checked for hold
   inside the slices.
 - Pin positions and the scan order hold for the release run only.

@@ -10,9 +10,70 @@ of 1.1 built afresh in 1.0's footprint. Release 1.3 is the compact derivative
 codec's flop arrays in SRAM macros, on a smaller outline. Release 1.4 mends
 two faults at the ports in all four levels and lays each of them out again.
 Release 1.5 gives the write drain a queue that keeps the write credit and
-lays the levels out again on new outlines.
+lays the levels out again on new outlines. Release 1.6 closes the ECO of
+release 1.1 on 1.5's layout and signs off all four levels in one run.
 Each level has a release run, a ``make signoff`` on a fresh clone, and every
 run named here is listed in ``runs/README.rst``.
+
+Release 1.6: the ECO on release 1.5's layout
+--------------------------------------------
+
+Release 1.6 changes no RTL of any level. The ECO of release 1.1 on 1.5's
+1.0 layout now keeps the stress update's released logic, and run s23, one
+``make signoff`` on a clean clone of d2fb73c, signed off 1.0, the ECO, the
+grade and the derivative. The layouts of 1.0, the grade and the derivative
+are those of release 1.5.
+
+What changed
+~~~~~~~~~~~~
+
+- ``flow/eco_graft.py`` builds the ECO's netlist from the patched netlist
+  and 1.0's final netlist: the 64 ``u_upd.in_stress`` registers keep the
+  released cone in front of them, cell for cell, and each ``u_upd.in_sat``
+  flag loads the released net that computes its color's carry. The ECO
+  removes 38 released cells (the register file's read data and the bridge's
+  address decode), adds 377, resizes 13 to SLVT in place and moves none.
+- The ECO stage hangs each new clock gate on the clock net of the nearest
+  released gate that takes the same clock port through buffers alone, and
+  repairs setup to 10 ps, below the released worst slack of 24.2 ps.
+- The ECO's netlist is proved equal to the patched RTL in two steps: the
+  patched netlist before the graft by the equivalence check, and the two
+  exchanged cones by ``checks/cone_equal.py`` on every input value. Both run
+  in ``make signoff``.
+- ``signoff/spittal_osc_eco.toml`` lists the 38 removed cells as the frozen
+  check's exceptions and gives the sign-off command the grafted netlist
+  (``netlist/target.v``) as the ECO's synthesized netlist, since against
+  synthesis' own netlist its equiv check left the 17 registers of color 0
+  undecided (run s22). ``signoff/pending`` is empty.
+
+Sign-off
+~~~~~~~~
+
+Run s23 was ``make -j3 signoff SIGNOFF_ARGS=--record`` on a clean clone of
+d2fb73c beside the lock, with ``build/`` a link to an empty cache folder,
+from 19:12 to 22:39 (207 minutes). The sign-off command gave SIGNOFF PASS for
+``signoff/spittal_osc.toml`` (28 passed), ``signoff/spittal_osc_eco.toml``
+(29 passed), ``signoff/spittal_osc_1200.toml`` (29 passed) and
+``signoff/spittal_osc_compact.toml`` (29 passed), and every project check of the
+four levels passed, the ECO's equivalence proof and cone check among them.
+Setup at SS and hold at FF from the sign-off command: 1.0 +30.1 and +4.0 ps, the ECO
++26.9 and +4.0 ps, the grade +17.3 and +6.5 ps at 833.33 ps, the derivative +23.3 and +2.2 ps. The figures and what
+was not run are in ``runs/16-eco-graft.rst``. The release bars were not run.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The ECO's equivalence proof covers its netlist before the ECO stage, not
+  the stage's placement, repair, clock gates and scan, which the gate-level
+  runs of the sign-off command simulate. A fault in the flags' wiring alone
+  ends the equivalence check without an answer (exit 2), not with a
+  counterexample.
+- The count's flops take their clock earliest of all core registers
+  (252.6 ps at SS) and the released flops of ``u_regs.g_inc[9]`` latest
+  (320.6 ps), so the ECO's skew is 68.0 ps against 49.4 ps in 1.0, within
+  the limit of 80 ps.
+- The ECO's DRC windows were drawn with other seeds (``make eco-drc-seeds``)
+  only on release 1.4's ECO layout.
 
 Release 1.5: the write drain's queue
 ------------------------------------
@@ -74,10 +135,10 @@ What stays open
   where the netlist change puts a new partial product and a load buffer in
   series before the released adder tree. The ECO stage keeps released cells
   in place and in their footprints, and its repair stalls. The sign-off
-  command was not run on it, and ``signoff/pending`` lists it. Release 1.4's
-  ECO, on 1.4's layout, carries the fault of the write credit.
+  command was not run on it. Release 1.4's ECO, on 1.4's layout, carries
+  the fault of the write credit. Closed in release 1.6.
 - No single ``make signoff`` has passed all four levels on one commit of
-  1.5. s21 did not run the ECO.
+  1.5. s21 did not run the ECO. Closed in release 1.6 (run s23).
 - The derivation of the credit rests on the writers' share of the port; the
   runs check it with the queue cut to 28 words passing and 24 failing, not
   with a proof.

@@ -65,6 +65,16 @@ n5     c03e454   ECO, final        -84.6     -2059  +5.1 (FF)    0         0    
 s21    c03e454   sign-off, 1.0     +30.1     0      +4.0 (FF)    0         0      15,181    78,928  ``15-drain-queue.rst``
 s21    c03e454   sign-off, grade   +17.3     0      +6.5 (FF)    0         0      15,497    81,342  ``15-drain-queue.rst``
 s21    c03e454   sign-off, 1.3     +23.3     0      +2.2 (FF)    0         0      12,648    69,492  ``15-drain-queue.rst``
+n6     93470b1   ECO, final        -84.6     -2059  +5.1 (FF)    0         0      15,232    79,316  ``16-eco-graft.rst``
+n7     (work)    ECO, stage        +2.1      0      +5.1 (FF)    0         0      -         79,274  ``16-eco-graft.rst``
+n9     a674e73   ECO, final        +11.6     0      +5.1 (FF)    0         0      15,229    79,267  ``16-eco-graft.rst``
+q3     a674e73   sign-off, slack   +26.9     0      +4.0 (FF)    -         -      15,229    79,267  ``16-eco-graft.rst``
+s22    61caa31   sign-off, 1.0     +30.1     0      +4.0 (FF)    0         0      15,181    78,928  ``16-eco-graft.rst``
+s22    61caa31   ECO, failed       +26.9     0      +4.0 (FF)    0         0      15,229    79,267  ``16-eco-graft.rst``
+s23    d2fb73c   sign-off, 1.0     +30.1     0      +4.0 (FF)    0         0      15,181    78,928  ``16-eco-graft.rst``
+s23    d2fb73c   sign-off, ECO     +26.9     0      +4.0 (FF)    0         0      15,229    79,267  ``16-eco-graft.rst``
+s23    d2fb73c   sign-off, grade   +17.3     0      +6.5 (FF)    0         0      15,497    81,342  ``16-eco-graft.rst``
+s23    d2fb73c   sign-off, 1.3     +23.3     0      +2.2 (FF)    0         0      12,648    69,492  ``16-eco-graft.rst``
 =====  ========  ================  ========  =====  ===========  ========  =====  ========  ======  ==============================
 
 Run p1 is before the clock tree, with ideal clocks. Runs r1 and s1 read the
@@ -139,6 +149,14 @@ every project check of 1.0, the grade and the derivative, in the recipes of
 ``make signoff``, on a fresh clone of c03e454, and gave SIGNOFF PASS for
 each; it did not run the ECO (``15-drain-queue.rst``). The pictures
 ``runs/layout.png``, ``runs/layout_1200.png`` and
-``runs/layout_compact.png`` are of the layouts that s21 built, and
-``runs/eco-cells.png`` of n5's ECO. The fault runs q1, q2 and d4 are bench
-runs, in the same record.
+``runs/layout_compact.png`` are of the layouts that s21 built. The fault
+runs q1, q2 and d4 are bench runs, in the same record.
+
+Runs n6 to n9 are the ECO stage on release 1.5's 1.0 layout, n6 as
+released in 1.5 and n7 to n9 with the graft of the stress update's released
+logic, timed by the flow's own extraction; q3 is the sign-off command's
+slack check on n9. s22 was ``make signoff`` on a clean clone of 61caa31:
+1.0 passed and the ECO failed the equiv check alone, and it was stopped.
+s23 is the release run of 1.6, ``make signoff`` on a clean clone of d2fb73c
+(``16-eco-graft.rst``). ``runs/eco-cells.png`` shows n9's new cells, which
+s23 built again byte for byte.

@@ -53,3 +53,21 @@ spittal_osc_compact,setup_slack_ns,0.023305
 spittal_osc_compact,synth_cells,62086
 spittal_osc_compact,timed_endpoints,81533
 spittal_osc_compact,wire_length_um,503613
+spittal_osc_eco,bench_latency_cycles,12
+spittal_osc_eco,bench_line_cycles,1920
+spittal_osc_eco,bench_video_end_ns,18556
+spittal_osc_eco,bench_video_start_ns,3176
+spittal_osc_eco,bench_write_slots_peak,226
+spittal_osc_eco,cell_area_um2,15228.9
+spittal_osc_eco,core_area_um2,36844.5
+spittal_osc_eco,die_area_um2,38556.1
+spittal_osc_eco,excepted_endpoints,9306
+spittal_osc_eco,exceptions,15
+spittal_osc_eco,hold_slack_ns,0.003982
+spittal_osc_eco,max_delays_ns,0.941
+spittal_osc_eco,period_ns,0.94118
+spittal_osc_eco,power_mw,62.03
+spittal_osc_eco,setup_slack_ns,0.026857
+spittal_osc_eco,synth_cells,69985
+spittal_osc_eco,timed_endpoints,103315
+spittal_osc_eco,wire_length_um,598287
