@@ -292,6 +292,51 @@ module spittal_osc_fault_tb;
     end
   endtask
 
+  // Idle cycles before pixel x of a gapped line, 0 to gap_span - 1 (+gap_span, 4 unless given)
+  int gap_span;
+
+  function automatic int pixel_gap(input int seed, input int line, input int x);
+    return int'(patterns::mix(seed, line, x, 11) % 32'(gap_span));
+  endfunction
+
+  // A line whose pixels each follow pixel_gap idle cycles, then the line blanking. A pixel with an idle
+  // cycle before it and at least two after it passes the pipeline with no pixel one or two stages behind it.
+  task automatic drive_gapped_line(input int line, input logic first, input int seed, inout int isolated);
+    for (int x = 0; x < LinePixels && !pixels_blocked; x++) begin
+      int after;
+      after = (x == LinePixels - 1) ? BlankCycles : pixel_gap(seed, line, x + 1);
+      if ((x == 0 || pixel_gap(seed, line, x) >= 1) && after >= 2) begin
+        isolated++;
+      end
+      if (x > 0) begin
+        repeat (pixel_gap(seed, line, x)) begin
+          @(negedge core_clk);
+          pix_in_valid = 1'b0;
+          pix_in_sol = 1'b0;
+          pix_in_sof = 1'b0;
+          pix_in_data = '0;
+        end
+      end
+      @(negedge core_clk);
+      pix_in_valid = 1'b1;
+      pix_in_data = frame_pixels[line % MaxLines][x];
+      pix_in_sol = (x == 0);
+      pix_in_sof = (x == 0) && first;
+      src_line = line;
+      src_x = x;
+      if (x == LinePixels - 1) begin
+        line_entered(line);
+      end
+    end
+    repeat (BlankCycles) begin
+      @(negedge core_clk);
+      pix_in_valid = 1'b0;
+      pix_in_sol = 1'b0;
+      pix_in_sof = 1'b0;
+      pix_in_data = '0;
+    end
+  endtask
+
   task automatic end_video();
     @(negedge core_clk);
     pix_in_valid = 1'b0;
@@ -1433,6 +1478,52 @@ module spittal_osc_fault_tb;
     $display("FIGURE blank_written_whole_min %0d", least_whole);
   endtask
 
+  // Two update frames of two raw lines, with the planes on, whose pixels come with 0 to 3 idle cycles before
+  // each. Every pixel is checked at pix_out_data, among them the pixels with an idle cycle before and two
+  // after, which no pixel behind them carries through the stages.
+  task automatic run_pixel_gaps();
+    logic aborted;
+    int sent;
+    int isolated;
+    if (!$value$plusargs("gap_span=%d", gap_span) || gap_span < 1) begin
+      gap_span = 4;
+    end
+    clear_stimulus();
+    standard_setup(2, CtrlUpdatePlanes);
+    for (int y = 0; y < 2; y++) begin
+      frame_pixels[y] = patterns::natural_pixels(y, 90);
+      stress_image[y] = patterns::raw_stress(y, 90);
+    end
+    write_aging_for(2);
+    isolated = 0;
+    for (int f = 0; f < 2; f++) begin
+      queue_read_frame(2);
+      open_frame();
+      wait_core(800);
+      while (node_rows_queued < (node_frames + 1) * rows_per_frame) begin
+        queue_node_frame();
+      end
+      wait_nodes((node_frames * rows_per_frame + 2) * NodesPerRow);
+      for (int y = 0; y < 2 && !pixels_blocked; y++) begin
+        drive_gapped_line(y, y == 0, 90 + f, isolated);
+      end
+      end_video();
+      src_line = -1;
+      src_x = -1;
+      node_frames++;
+      settle_frame($sformatf("gapped frame %0d", f), aborted, sent);
+      if (aborted) begin
+        fail($sformatf("gapped frame %0d: wr_abort after %s", f, sent_place(sent)));
+      end
+      next_images_from_update(2);
+      write_aging_for(2);
+    end
+    $display("FIGURE isolated_pixels %0d", isolated);
+    if (isolated == 0) begin
+      fail("stimulus: no pixel came with an idle cycle before it and two after it");
+    end
+  endtask
+
   // core_rst_n falls between two core edges in an update frame of raw lines, with every port busy. From E3
   // until the core leaves reset no handshake may complete. After each reset firmware restarts as after
   // any core reset, and a clean update frame follows.
@@ -1597,6 +1688,7 @@ module spittal_osc_fault_tb;
       end
       "short_blank": run_short_blank();
       "reset_ports": run_reset_ports();
+      "pixel_gaps": run_pixel_gaps();
       default: begin
         dma_rule_run(test_name, known);
         if (!known) begin
