@@ -68,7 +68,7 @@ bench-bad:
 # The fault runs build against the RTL in FAULT_RTL_DIR, so another tree can be checked with the same bench.
 FAULT_DIR ?= build/fault_bench
 FAULT_TOP := spittal_osc_fault_tb
-FAULT_TESTS ?= line_debt short_blank reset_ports read_lead read_rate blank_escapes credit_seven credit_raw
+FAULT_TESTS ?= line_debt short_blank reset_ports read_lead read_rate blank_escapes credit_seven credit_raw pixel_gaps
 FAULT_RTL_DIR ?= rtl
 FAULT_RTL ?= $(sort $(wildcard $(FAULT_RTL_DIR)/*.sv))
 FAULT_FILES := $(BENCH_MODEL) tb/osc_tb_patterns_pkg.sv tests/bench/spittal_osc_fault_tb.sv
@@ -102,7 +102,8 @@ fault-bench: fault-bench-build
 	exit $$status
 
 # FAULT BENCH ON BAD RTL
-# As bench_miss, with a patch tests/cases/bad_fault_*.patch that undoes one mend of the port faults.
+# As bench_miss, with a patch of tests/cases that undoes one mend of the port faults (bad_fault_*) or
+# breaks the design where only a fault run can show it.
 FAULT_BAD_DIR ?= build/fault_bench_bad
 
 define fault_miss
@@ -124,3 +125,9 @@ fault-bench-bad:
 	$(call fault_miss,bad_fault_overrun_ignored,blank_escapes,words wrong)
 	$(call fault_miss,bad_fault_read_gap,read_rate,underflowed where the rule is kept)
 	$(call fault_miss,bad_fault_drain_queue,credit_raw,wr_abort after)
+	$(call fault_miss,bad_aging_active_and,pixel_gaps,pix_out_data)
+	@$(MAKE) -s fault-bench-build
+	@log=$(FAULT_DIR)/pixel_gaps_no_gaps.log; \
+	$(FAULT_DIR)/obj/V$(FAULT_TOP) +test=pixel_gaps +gap_span=1 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if ! grep -q 'BENCH FAIL.*stimulus: no pixel' $$log; then echo "pixel_gaps without gaps did not fail on its stimulus"; exit 1; fi; \
+	echo "pixel_gaps without gaps failed as it should:"; grep -m 1 'BENCH FAIL' $$log
