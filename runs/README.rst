@@ -160,3 +160,7 @@ slack check on n9. s22 was ``make signoff`` on a clean clone of 61caa31:
 s23 is the release run of 1.6, ``make signoff`` on a clean clone of d2fb73c
 (``16-eco-graft.rst``). ``runs/eco-cells.png`` shows n9's new cells, which
 s23 built again byte for byte.
+
+Runs a1 and a2 are bench runs of the fault run ``pixel_gaps`` and its bad
+cases and probes, and i5 is ``.ci/run`` on a clean clone of e24589c
+(``17-pixel-gaps.rst``).
