@@ -261,14 +261,15 @@ M9       vertical    1.6    3.8      10.8   straps and supply pins
 M5       vertical    0.12   0.072    2.7    over each SRAM, to its M4 bars
 =======  ==========  =====  =======  =====  ==============================
 
-The LEF gives the 22 VDD and 22 VSS straps on M9 as the supply pins, and the
-chip feeds them from above (run s23). The drop figure rests on the package
-model of ``doc/spec.rst``, IR drop budget, which on this outline has 117 feed
-points on VDD and 126 on VSS (run s23). The sign-off run adds the macro
-estimates given there, 12.4 mW in all, to the power that the SRAM views give
-for its workload at TT, which makes 39.4 mW of macros in 62.0 mW. It gave a
-static drop of 1.63% (11.4 mV) on VDD and 1.59% (11.1 mV) on VSS, against
-the limit of 2%, worst at the node rows in the northeast corner (run s23).
+The LEF gives 22 VDD and 22 VSS straps on M9 as the supply pins, and the chip
+feeds them from above (run l1, which rebuilt the layout of s23). The drop
+figure rests on the package model of ``doc/spec.rst``, IR drop budget, which
+on this outline has 117 feed points on VDD and 126 on VSS (run s23). The
+sign-off run adds the macro estimates given there, 12.4 mW in all, to the
+power that the SRAM views give for its workload at TT, which makes 39.4 mW of
+macros in 62.0 mW. It gave a static drop of 1.63% (11.4 mV) on VDD and 1.59%
+(11.1 mV) on VSS, against the limit of 2%, worst at the node rows in the
+northeast corner (run s23).
 The model centres a 25 um lattice on the die. A slice pitch that is a
 multiple of 50 um puts every slice at the same offset to a common lattice,
 and where that offset is the model's the figure holds for all four.
@@ -426,11 +427,11 @@ s23. For the chip:
   for the nine of 1.0, because each of the six new macros costs 2.69 pJ in
   every cycle in which it is clocked.
 - The grid keeps its layers, widths and pitches on the derivative's outline.
-  The LEF gives 21 VDD and 22 VSS straps on M9 as supply pins, against 23
-  each on 1.0, and the package model, which centres the 25 um lattice on the
-  die, leaves 135 VDD and 108 VSS feed points against 117 and 126 on 1.0.
-  The sign-off IR check reads a static drop of 1.61% against the limit of 2%,
-  against 1.63% for 1.0.
+  The LEF gives 20 VDD and 21 VSS straps on M9 as supply pins (run l1),
+  against 1.0's in Supply, and the package model, which centres the 25 um
+  lattice on the die, leaves 135 VDD and 108 VSS feed points against 117 and
+  126 on 1.0. The sign-off IR check reads a static drop of 1.61% against the
+  limit of 2%, against 1.63% for 1.0.
 
 What rests on estimates
 -----------------------

@@ -164,3 +164,12 @@ s23 built again byte for byte.
 Runs a1 and a2 are bench runs of the fault run ``pixel_gaps`` and its bad
 cases and probes, and i5 is ``.ci/run`` on a clean clone of e24589c
 (``17-pixel-gaps.rst``).
+
+Run l1 is ``make final`` and ``make compact-final`` on 5aa7223, whose layout
+inputs are those of d2fb73c: it rebuilt 1.0 and the derivative to their GDS
+and LEF with s23's cell counts and areas (78,928 cells and 15,181.1 um2;
+69,492 and 12,647.6 um2), and pictures that differ in no pixel from
+``runs/layout.png`` and ``runs/layout_compact.png`` once cut down as
+``make picture`` does. In the pin blocks of VDD and VSS, 1.0's LEF holds 22
+and 22 rectangles on M9 and the derivative's 20 and 21, one per strap; the
+supply grid stage's database holds the same straps.
